@@ -100,7 +100,7 @@ A tile is a load section pair on the load stream followed by the tile's dense po
 
 The feature section follows when ``N`` is at least 1. Beat ``4i + g`` holds channels ``16g`` to ``16g + 15`` of point ``i``, channel ``16g + k`` in bits ``8k+7:8k`` as a signed INT8, with ``s_load_tuser`` at 1 and ``s_load_tlast`` on its last beat, which is beat ``4N - 1``. An empty tile has no feature section, and the next beat on the load stream belongs to the next tile.
 
-Points arrive grouped by cell of the 8x8x8 grid (cell coordinate ``coord[7:5]`` on each axis). The order of the cells is free. A point whose cell already appeared earlier in the section, with another cell in between, is dropped and sets ``CELL_ORDER``. The cell's parity is ``{cz[0], cy[0], cx[0]}``, and at most 256 points of one parity are stored. A point past that is dropped and sets ``PARITY_FULL``. A dropped point still takes its index, so its feature beats are expected and written, but it is never chosen as a neighbour.
+Points arrive grouped by cell of the 8x8x8 grid (cell coordinate ``coord[7:5]`` on each axis). The order of the cells is free. A point whose cell already appeared earlier in the section, with another cell in between, is dropped and sets ``CELL_ORDER``. The cell's parity is ``{cz[0], cy[0], cx[0]}``, and at most 256 points of one parity are stored. A point past that is dropped and sets ``PARITY_FULL``. The order rule is checked first, so a point sets at most one of the two flags. A point dropped for ``CELL_ORDER`` leaves the current cell unchanged, while a point in order opens its cell even when it is then dropped for ``PARITY_FULL``. A dropped point still takes its index, so its feature beats are expected and written, but it is never chosen as a neighbour. A section holds at most 1,024 valid words. Valid words past the 1,024th are dropped, take no index and set ``TILE_FULL``.
 
 Once the coordinate section has been written, the tile's dense points are accepted. A dense point may be accepted while the feature section is still loading. A gather of point ``i`` waits until all four feature beats of point ``i`` have been written to its slice, so a dense point whose neighbours are not yet written waits, and its result comes out in order when they are. The last dense point of the tile has ``s_dense_tlast`` at 1. Every tile has at least one dense point.
 
@@ -165,6 +165,7 @@ Bit    Name                Access  Meaning
 9      ``PARITY_FULL``     W1C     a point was dropped because its parity already held 256 points
 10     ``FEATURE_LENGTH``  W1C     a feature section had more or fewer than ``4N`` beats
 11     ``LOAD_USER``       W1C     a load beat had the wrong ``s_load_tuser`` for its section
+12     ``TILE_FULL``       W1C     a coordinate section held more than 1,024 valid words
 =====  ==================  ======  ==============================================================
 
 Sticky bits are set in the core domain and hold until a write of 1 to the bit or a core reset. An event and a clearing write in the same cycle leave the bit set.
