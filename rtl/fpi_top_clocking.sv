@@ -1,0 +1,133 @@
+module fpi_top_clocking (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic axil_rst_n,
+  input  logic test_mode,
+  output logic axil_clk,
+  output logic core_ports_enable,
+  output logic core_reset_n,
+  output logic partition_reset_n,
+  output logic core_running,
+  output logic axil_ports_enable,
+  output logic axil_reset_n,
+  output logic axil_run_next,
+  output logic axil_phase
+);
+
+  logic core_stage_n;
+  logic [2:0] running_delay;
+  logic joint_reset;
+  logic joint_sync;
+  logic joint_seen;
+  logic clear_next;
+  logic divider_clear;
+  logic divided_clk;
+  logic axil_stage_n;
+  logic axil_toggle;
+  logic toggle_seen;
+  logic toggled;
+  logic divided_high;
+  logic divided_high_next;
+
+  // core reset
+  fpi_reset_sync u_core_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (core_ports_enable)
+  );
+
+  always_ff @(posedge clk) begin
+    core_stage_n <= core_ports_enable;
+    core_reset_n <= core_stage_n;
+    partition_reset_n <= core_reset_n;
+  end
+
+  // partitions take two more edges: their port register, then their own registers
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      running_delay <= 3'd0;
+    else
+      running_delay <= {running_delay[1:0], 1'b1};
+  end
+
+  assign core_running = running_delay[2];
+
+  // divider clear at the start of a joint reset
+  assign joint_reset = !rst_n && !axil_rst_n;
+
+  fpi_sync_bit u_joint_sync (
+    .clk      (clk),
+    .data_in  (joint_reset),
+    .data_out (joint_sync)
+  );
+
+  always_comb begin
+    if (joint_seen)
+      clear_next = 1'b0;
+    else
+      clear_next = joint_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    joint_seen <= joint_sync;
+    divider_clear <= clear_next;
+  end
+
+  // axil_clk
+  fpi_clock_divider u_divider (
+    .clk         (clk),
+    .clear       (divider_clear),
+    .divided_clk (divided_clk)
+  );
+
+  fpi_clock_mux u_axil_mux (
+    .select    (test_mode),
+    .clock0    (divided_clk),
+    .clock1    (clk),
+    .clock_out (axil_clk)
+  );
+
+  // axi4-lite reset
+  fpi_reset_sync u_axil_sync (
+    .clk         (axil_clk),
+    .reset_in_n  (axil_rst_n),
+    .reset_out_n (axil_ports_enable)
+  );
+
+  always_ff @(posedge axil_clk) begin
+    axil_stage_n <= axil_ports_enable;
+    axil_reset_n <= axil_stage_n;
+  end
+
+  assign axil_run_next = axil_stage_n;
+
+  // The divider has no reset, so the core keeps its own copy of the divider
+  // state and corrects it from a flop that toggles on every axil_clk edge.
+  // axil_phase is then right even after a power-up that missed the clear.
+  always_ff @(posedge axil_clk) begin
+    axil_toggle <= !axil_toggle;
+  end
+
+  always_ff @(posedge clk) begin
+    toggle_seen <= axil_toggle;
+  end
+
+  assign toggled = axil_toggle ^ toggle_seen;
+
+  // kept as an if chain so that a four-state simulation, in which the toggle
+  // flop stays unknown, still runs the copy from the clear
+  always_comb begin
+    if (divider_clear)
+      divided_high_next = 1'b0;
+    else if (toggled)
+      divided_high_next = 1'b0;
+    else
+      divided_high_next = !divided_high;
+  end
+
+  always_ff @(posedge clk) begin
+    divided_high <= divided_high_next;
+    axil_phase <= !divided_high_next && !clear_next;
+  end
+
+endmodule

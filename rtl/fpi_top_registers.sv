@@ -1,0 +1,168 @@
+module fpi_top_registers #(
+  parameter int MULTIPLIERS = 16
+) (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        core_running,
+  input  logic        axil_phase,
+  input  logic        axil_clk,
+  input  logic        axil_reset_n,
+  input  logic        axil_run_next,
+  input  logic        ports_enable,
+  // byte lanes within a word and data bits of no register are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  s_axil_awaddr,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [7:0]  s_axil_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  input  logic        tile_end,
+  input  logic        dense_accepted,
+  input  logic        point_sent,
+  input  logic        tile_active,
+  input  logic        dense_open,
+  input  logic        cell_error,
+  input  logic        parity_error,
+  input  logic        feature_length_error,
+  input  logic        load_user_error
+);
+
+  localparam logic [31:0] IDENTITY = {16'h4650, 8'(MULTIPLIERS), 8'h01};
+
+  logic write_ready;
+  logic response_valid;
+  logic address_ready;
+  logic read_valid;
+  logic write_fire;
+  logic read_fire;
+  logic clear_strobe;
+  logic [3:0] status_strobe;
+  logic clear_counters;
+  logic [3:0] status_clear;
+  logic cell_error_seen;
+  logic parity_error_seen;
+  logic [3:0] count_event;
+  logic [127:0] counter;
+  logic [3:0] error_event;
+  logic [3:0] sticky;
+  logic [31:0] status;
+  logic [31:0] read_value;
+
+  assign s_axil_awready = write_ready && ports_enable;
+  assign s_axil_wready = write_ready && ports_enable;
+  assign s_axil_bvalid = response_valid && ports_enable;
+  assign s_axil_bresp = 2'd0;
+  assign s_axil_arready = address_ready && ports_enable;
+  assign s_axil_rvalid = read_valid && ports_enable;
+  assign s_axil_rresp = 2'd0;
+
+  // writes
+  assign write_fire = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
+
+  always_ff @(posedge axil_clk) begin
+    if (!axil_reset_n) begin
+      write_ready <= axil_run_next && s_axil_awvalid && s_axil_wvalid;
+      response_valid <= 1'b0;
+      clear_strobe <= 1'b0;
+      status_strobe <= 4'd0;
+    end else begin
+      write_ready <= !write_ready && !response_valid && s_axil_awvalid && s_axil_wvalid;
+      if (write_fire)
+        response_valid <= 1'b1;
+      else if (s_axil_bvalid && s_axil_bready)
+        response_valid <= 1'b0;
+      clear_strobe <= write_fire && (s_axil_awaddr[7:2] == 6'h01) && s_axil_wdata[0];
+      if (write_fire && (s_axil_awaddr[7:2] == 6'h02))
+        status_strobe <= s_axil_wdata[11:8];
+      else
+        status_strobe <= 4'd0;
+    end
+  end
+
+  // reads
+  assign read_fire = s_axil_arready && s_axil_arvalid;
+
+  always_ff @(posedge axil_clk) begin
+    if (!axil_reset_n) begin
+      address_ready <= axil_run_next;
+      read_valid <= 1'b0;
+    end else if (read_fire) begin
+      address_ready <= 1'b0;
+      read_valid <= 1'b1;
+    end else if (s_axil_rvalid && s_axil_rready) begin
+      address_ready <= 1'b1;
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (read_fire)
+      s_axil_rdata <= read_value;
+  end
+
+  assign status = {20'd0, sticky, 5'd0, !core_running, dense_open, tile_active};
+
+  always_comb begin
+    case (s_axil_araddr[7:2])
+      6'h00: read_value = IDENTITY;
+      6'h02: read_value = status;
+      6'h03: read_value = counter[31:0];
+      6'h04: read_value = counter[63:32];
+      6'h05: read_value = counter[95:64];
+      6'h06: read_value = counter[127:96];
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // Strobes from axil_clk registers last two core cycles, so the core takes
+  // them only in the cycle that ends on an axil_clk edge.
+  assign clear_counters = clear_strobe && axil_phase;
+  assign status_clear = status_strobe & {4{axil_phase}};
+
+  // counters
+  assign count_event = {tile_active, point_sent, dense_accepted, tile_end};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!core_reset_n)
+        counter[32*i +: 32] <= 32'd0;
+      else if (clear_counters)
+        counter[32*i +: 32] <= {31'd0, count_event[i]};
+      else if (count_event[i])
+        counter[32*i +: 32] <= counter[32*i +: 32] + 32'd1;
+    end
+  end
+
+  // sticky errors
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      cell_error_seen <= 1'b0;
+      parity_error_seen <= 1'b0;
+    end else begin
+      cell_error_seen <= cell_error;
+      parity_error_seen <= parity_error;
+    end
+  end
+
+  assign error_event = {load_user_error, feature_length_error, parity_error_seen, cell_error_seen};
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      sticky <= 4'd0;
+    else
+      sticky <= (sticky & ~status_clear) | error_event;
+  end
+
+endmodule

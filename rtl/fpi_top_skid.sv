@@ -1,0 +1,82 @@
+module fpi_top_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             spare_valid
+);
+
+  logic head_valid_next;
+  logic spare_valid_next;
+  logic take_spare;
+  logic take_input;
+  logic fill_spare;
+  logic head_clk;
+  logic spare_clk;
+  logic [WIDTH-1:0] spare_data;
+
+  // a push never meets a full spare entry, the caller's ready sees to that
+  always_comb begin
+    head_valid_next = head_valid;
+    spare_valid_next = spare_valid;
+    take_spare = 1'b0;
+    take_input = 1'b0;
+    fill_spare = 1'b0;
+    if (spare_valid) begin
+      if (pop) begin
+        take_spare = 1'b1;
+        spare_valid_next = 1'b0;
+      end
+    end else if (push) begin
+      if (!head_valid || pop) begin
+        take_input = 1'b1;
+        head_valid_next = 1'b1;
+      end else begin
+        fill_spare = 1'b1;
+        spare_valid_next = 1'b1;
+      end
+    end else if (pop) begin
+      head_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  // data entries
+  fpi_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take_spare || take_input),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= take_spare ? spare_data : push_data;
+  end
+
+  fpi_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (fill_spare),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= push_data;
+  end
+
+endmodule

@@ -1,0 +1,2236 @@
+module fpi_tb;
+
+  import fpi_tb_model::*;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h08;
+  localparam logic [7:0] ADDRESS_TILE_COUNT = 8'h0C;
+  localparam logic [7:0] ADDRESS_DENSE_COUNT = 8'h10;
+  localparam logic [7:0] ADDRESS_RESULT_COUNT = 8'h14;
+  localparam logic [7:0] ADDRESS_BUSY_CYCLES = 8'h18;
+  localparam logic [31:0] ID_VALUE = 32'h4650_1001;
+
+  localparam int STATUS_TILE_ACTIVE = 0;
+  localparam int STATUS_DENSE_OPEN = 1;
+  localparam int STATUS_IN_RESET = 2;
+  localparam int STATUS_CELL_ORDER = 8;
+  localparam int STATUS_PARITY_FULL = 9;
+  localparam int STATUS_FEATURE_LENGTH = 10;
+  localparam int STATUS_LOAD_USER = 11;
+
+  // settling margins in core cycles
+  localparam int STICKY_LATENCY = 64;
+  localparam int TILE_END_LATENCY = 64;
+  localparam int RESET_CLEAR_CYCLES = 6;
+  localparam int RESET_RELEASE_CYCLES = 10;
+
+  localparam int VECTOR_LOAD_DEPTH = 32768;
+  localparam int VECTOR_DENSE_DEPTH = 8192;
+  localparam int VECTOR_RESULT_DEPTH = 32768;
+
+  logic clk;
+  logic rst_n;
+  logic axil_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [23:0] scan_in;
+  wire [23:0] scan_out;
+  wire axil_phase;
+
+  logic [31:0] s_dense_tdata;
+  logic s_dense_tlast;
+  logic s_dense_tvalid;
+  wire s_dense_tready;
+
+  logic [127:0] s_load_tdata;
+  logic s_load_tuser;
+  logic s_load_tlast;
+  logic s_load_tvalid;
+  wire s_load_tready;
+
+  wire [127:0] m_result_tdata;
+  wire [7:0] m_result_tuser;
+  wire m_result_tlast;
+  wire m_result_tvalid;
+  logic m_result_tready;
+
+  logic [7:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready;
+  logic [7:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready;
+
+  fpi_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axil_rst_n(axil_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .axil_phase(axil_phase),
+    .s_dense_tdata(s_dense_tdata),
+    .s_dense_tlast(s_dense_tlast),
+    .s_dense_tvalid(s_dense_tvalid),
+    .s_dense_tready(s_dense_tready),
+    .s_load_tdata(s_load_tdata),
+    .s_load_tuser(s_load_tuser),
+    .s_load_tlast(s_load_tlast),
+    .s_load_tvalid(s_load_tvalid),
+    .s_load_tready(s_load_tready),
+    .m_result_tdata(m_result_tdata),
+    .m_result_tuser(m_result_tuser),
+    .m_result_tlast(m_result_tlast),
+    .m_result_tvalid(m_result_tvalid),
+    .m_result_tready(m_result_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready)
+  );
+
+  fpi_reference model;
+
+  string test_name;
+  real period_ns;
+  int unsigned seed;
+  longint unsigned random_state;
+  int cycle;
+  bit axil_edge;
+  int cycle_limit;
+  int errors;
+  event sampled;
+  bit finished;
+  bit monitoring;
+  bit axil_monitoring;
+
+  // values driven at the next falling edge
+  logic rst_n_drive;
+  logic axil_rst_n_drive;
+  logic load_valid;
+  logic [129:0] load_beat;
+  logic dense_valid;
+  logic [32:0] dense_beat;
+  logic result_ready;
+  logic axil_awvalid;
+  logic [7:0] axil_awaddr;
+  logic axil_wvalid;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_bready;
+  logic axil_arvalid;
+  logic [7:0] axil_araddr;
+  logic axil_rready;
+
+  // driver queues and knobs
+  logic [129:0] load_queue [$];
+  logic [32:0] dense_queue [$];
+  int load_gap;
+  int dense_gap;
+  int result_gap;
+  int result_stall_percent;
+  int result_stall_length;
+  int result_stall_left;
+  int axil_gap;
+
+  // tile under construction
+  logic [23:0] tile_points [$];
+  logic [127:0] tile_features [$];
+  logic [32:0] tile_dense [$];
+
+  // scoreboard
+  neighbour_record expected_points [$];
+  int expected_group;
+  bit result_waiting;
+  logic [136:0] result_waiting_beat;
+  bit constant_field;
+  logic [127:0] constant_field_beat [0:3];
+  int result_beats;
+
+  // tile timeline, edges of the current tile
+  int tile_number;
+  bit tile_dense_closed;
+  int tile_first_coordinate_edge;
+  int tile_coordinates_edge;
+  int tile_features_edge;
+  int tile_dense_ready_edge;
+  int tile_first_dense_edge;
+  int tile_last_dense_edge;
+  int tile_last_result_edge;
+  int previous_last_result_edge;
+  int previous_features_edge;
+
+  // history since the last core reset, one entry per tile
+  int history_start [$];
+  int history_coordinates [$];
+  int history_dense_ready [$];
+  int history_last_dense [$];
+  int history_end [$];
+  bit history_killed [$];
+
+  // counter and sticky events
+  int counter_clear_edges [$];
+  int dense_edges [$];
+  int result_edges [$];
+  int sticky_event_edges [$];
+  int sticky_event_bits [$];
+  int sticky_clear_edges [$];
+  int sticky_clear_bits [$];
+  int core_reset_edges [$];
+  int dense_phase_count [0:1];
+  int result_phase_count [0:1];
+
+  // reset state
+  bit core_in_reset;
+  int core_reset_edge;
+  int core_release_edge;
+  bit core_release_watch;
+  bit axil_in_reset;
+  int axil_release_edge;
+  int axil_edges_since_release;
+  bit axil_release_watch;
+  int joint_reset_edge;
+  bit phase_checking;
+  bit phase_glitch_seen;
+  logic previous_phase;
+  bit registers_checked;
+  int last_progress_edge;
+
+  // axi4-lite master
+  typedef struct packed {
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [3:0] address_delay;
+    logic [3:0] data_delay;
+  } write_request;
+
+  write_request write_queue [$];
+  int write_requested;
+  int write_finished;
+  int write_phase;
+  write_request write_current;
+  int write_address_edge;
+  int write_data_edge;
+  int write_response_due;
+  bit write_lost [int];
+  logic [7:0] read_queue [$];
+  int read_requested;
+  int read_finished;
+  int read_phase;
+  logic [7:0] read_address;
+  int read_address_edge;
+  int read_response_due;
+  logic [31:0] read_data [int];
+  bit read_lost [int];
+  int read_edge [int];
+  bit background_reads;
+  bit background_writes;
+
+  // file vectors
+  bit vectors_active;
+  logic [31:0] vector_sizes [0:2];
+  logic [129:0] vector_load [0:VECTOR_LOAD_DEPTH - 1];
+  logic [32:0] vector_dense [0:VECTOR_DENSE_DEPTH - 1];
+  logic [136:0] vector_result [0:VECTOR_RESULT_DEPTH - 1];
+  int vector_result_count;
+  int vector_result_index;
+
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %0t ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit random_percent(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [127:0] random_beat();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // clock and input timing: inputs change at the falling edge and are
+  // sampled, with the outputs, at the rising edge
+  task automatic run_clock();
+    int period_ps;
+    real high_ns;
+    real low_ns;
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    rst_n = rst_n_drive;
+    axil_rst_n = axil_rst_n_drive;
+    s_load_tvalid = load_valid;
+    s_load_tlast = load_beat[129];
+    s_load_tuser = load_beat[128];
+    s_load_tdata = load_beat[127:0];
+    s_dense_tvalid = dense_valid;
+    s_dense_tlast = dense_beat[32];
+    s_dense_tdata = dense_beat[31:0];
+    m_result_tready = result_ready;
+    s_axil_awvalid = axil_awvalid;
+    s_axil_awaddr = axil_awaddr;
+    s_axil_wvalid = axil_wvalid;
+    s_axil_wdata = axil_wdata;
+    s_axil_wstrb = axil_wstrb;
+    s_axil_bready = axil_bready;
+    s_axil_arvalid = axil_arvalid;
+    s_axil_araddr = axil_araddr;
+    s_axil_rready = axil_rready;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    axil_edge = axil_phase === 1'b1;
+    check_phase();
+    check_reset_gating();
+
+    // outputs mean nothing before the first reset
+    if (monitoring) begin
+      watch_load();
+      watch_dense();
+      watch_result();
+      watch_tile_end();
+      if (axil_edge && axil_monitoring)
+        step_axil_master();
+      step_load_driver();
+      step_dense_driver();
+      step_result_sink();
+    end
+    check_watchdog();
+    -> sampled;
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic wait_axil_edge();
+    @(sampled);
+    while (!axil_edge)
+      @(sampled);
+  endtask
+
+  // phase rhythm
+  function automatic void check_phase();
+    if (phase_checking) begin
+      if (axil_phase === previous_phase) begin
+        if (cycle - joint_reset_edge <= 6 && !phase_glitch_seen)
+          phase_glitch_seen = 1;
+        else
+          fail("axil_phase did not alternate");
+      end
+    end
+    previous_phase = axil_phase;
+  endfunction
+
+  // no port accepts a transfer while its domain is in reset
+  function automatic void check_reset_gating();
+    if (rst_n === 1'b0) begin
+      if (s_dense_tready !== 1'b0)
+        fail("s_dense_tready is not 0 during the core reset");
+      if (s_load_tready !== 1'b0)
+        fail("s_load_tready is not 0 during the core reset");
+      if (m_result_tvalid !== 1'b0)
+        fail("m_result_tvalid is not 0 during the core reset");
+    end
+    if (axil_rst_n === 1'b0) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+        fail("an AXI4-Lite ready is not 0 during the AXI4-Lite reset");
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail("bvalid or rvalid is not 0 during the AXI4-Lite reset");
+    end
+  endfunction
+
+  function automatic void check_watchdog();
+    bit pending;
+    pending = load_queue.size() > 0 || dense_queue.size() > 0 || expected_points.size() > 0
+              || write_phase != 0 || read_phase != 0;
+    if (!pending || core_in_reset)
+      last_progress_edge = cycle;
+    if (cycle - last_progress_edge > 20000) begin
+      fail($sformatf("no progress for 20000 cycles (load %0d, dense %0d, results %0d, write %0d, read %0d)",
+                     load_queue.size(), dense_queue.size(), expected_points.size(), write_phase, read_phase));
+      last_progress_edge = cycle;
+    end
+    if (cycle > cycle_limit) begin
+      fail("watchdog: cycle limit reached");
+      finish_run();
+    end
+  endfunction
+
+  // load stream
+  function automatic void watch_load();
+    int events;
+    if (!(s_load_tvalid === 1'b1 && s_load_tready === 1'b1))
+      return;
+    last_progress_edge = cycle;
+    if (core_in_reset) begin
+      fail("load beat accepted during the core reset");
+      return;
+    end
+    if (core_release_watch) begin
+      core_release_watch = 0;
+      if (cycle < core_release_edge + 3)
+        fail($sformatf("load port accepted a beat %0d cycles after the core reset release", cycle - core_release_edge));
+    end
+    if (model.section == SECTION_LOADED) begin
+      fail("load beat accepted before the current tile ended");
+      return;
+    end
+    events = model.load_beat(s_load_tlast, s_load_tuser, s_load_tdata);
+    if ((events & EVENT_TILE_START) != 0)
+      start_tile();
+    if ((events & EVENT_TOO_MANY_POINTS) != 0)
+      fail("bench: coordinate section with more than 1024 points");
+    if ((events & EVENT_CELL_ORDER) != 0)
+      sticky_event(STATUS_CELL_ORDER);
+    if ((events & EVENT_PARITY_FULL) != 0)
+      sticky_event(STATUS_PARITY_FULL);
+    if ((events & EVENT_FEATURE_LENGTH) != 0)
+      sticky_event(STATUS_FEATURE_LENGTH);
+    if ((events & EVENT_LOAD_USER) != 0)
+      sticky_event(STATUS_LOAD_USER);
+    if ((events & EVENT_COORDINATES_DONE) != 0) begin
+      tile_coordinates_edge = cycle;
+      history_coordinates[history_coordinates.size() - 1] = cycle;
+    end
+    if ((events & EVENT_FEATURES_DONE) != 0)
+      tile_features_edge = cycle;
+  endfunction
+
+  function automatic void start_tile();
+    tile_number++;
+    tile_dense_closed = 0;
+    tile_first_coordinate_edge = cycle;
+    tile_coordinates_edge = -1;
+    tile_features_edge = -1;
+    tile_dense_ready_edge = -1;
+    tile_first_dense_edge = -1;
+    tile_last_dense_edge = -1;
+    tile_last_result_edge = -1;
+    history_start.push_back(cycle);
+    history_coordinates.push_back(-1);
+    history_dense_ready.push_back(-1);
+    history_last_dense.push_back(-1);
+    history_end.push_back(-1);
+    history_killed.push_back(0);
+  endfunction
+
+  function automatic void sticky_event(input int status_bit);
+    sticky_event_edges.push_back(cycle);
+    sticky_event_bits.push_back(status_bit);
+  endfunction
+
+  // dense stream
+  function automatic void watch_dense();
+    neighbour_record record;
+    if (model.section != SECTION_IDLE && tile_coordinates_edge >= 0 && tile_dense_ready_edge < 0
+        && s_dense_tready === 1'b1 && !tile_dense_closed) begin
+      tile_dense_ready_edge = cycle;
+      history_dense_ready[history_dense_ready.size() - 1] = cycle;
+    end
+    if (!(s_dense_tvalid === 1'b1 && s_dense_tready === 1'b1))
+      return;
+    last_progress_edge = cycle;
+    if (core_in_reset) begin
+      fail("dense point accepted during the core reset");
+      return;
+    end
+    if (!model.accepts_dense() || tile_coordinates_edge < 0 || tile_coordinates_edge >= cycle || tile_dense_closed) begin
+      fail("dense point accepted while no coordinate section was written for it");
+      return;
+    end
+    record = model.find_neighbours({s_dense_tlast, s_dense_tdata});
+    expected_points.push_back(record);
+    dense_edges.push_back(cycle);
+    dense_phase_count[axil_edge]++;
+    if (tile_first_dense_edge < 0)
+      tile_first_dense_edge = cycle;
+    if (s_dense_tlast) begin
+      tile_dense_closed = 1;
+      tile_last_dense_edge = cycle;
+      history_last_dense[history_last_dense.size() - 1] = cycle;
+    end
+  endfunction
+
+  // result stream
+  function automatic void watch_result();
+    neighbour_record record;
+    logic [127:0] data;
+    logic expected_last;
+    int problem;
+    if (result_waiting && rst_n === 1'b1) begin
+      if (m_result_tvalid !== 1'b1)
+        fail("m_result_tvalid fell before the beat was taken");
+      else if ({m_result_tlast, m_result_tuser, m_result_tdata} !== result_waiting_beat)
+        fail("result beat changed before it was taken");
+    end
+    result_waiting = m_result_tvalid === 1'b1 && m_result_tready !== 1'b1 && rst_n === 1'b1;
+    result_waiting_beat = {m_result_tlast, m_result_tuser, m_result_tdata};
+    if (!(m_result_tvalid === 1'b1 && m_result_tready === 1'b1))
+      return;
+    last_progress_edge = cycle;
+    if (core_in_reset) begin
+      fail("result beat sent during the core reset");
+      return;
+    end
+    if (expected_points.size() == 0) begin
+      fail($sformatf("unexpected result beat, tag %02h", m_result_tuser));
+      return;
+    end
+    record = expected_points[0];
+    data = model.result_beat(record, expected_group, problem);
+    expected_last = record.last && expected_group == 3;
+    if (problem == 1)
+      fail("bench: a chosen neighbour has no known feature word");
+    if (problem == 2)
+      fail($sformatf("result of tag %02h sent before the features of its neighbours were loaded", record.tag));
+    if (m_result_tdata !== data || m_result_tuser !== record.tag || m_result_tlast !== expected_last)
+      fail($sformatf("result beat %0d group %0d: expected last %0d tag %02h data %032h, seen last %0d tag %02h data %032h (neighbours %0d: %0d/%0d %0d/%0d %0d/%0d)",
+                     result_beats, expected_group, expected_last, record.tag, data,
+                     m_result_tlast, m_result_tuser, m_result_tdata, record.count,
+                     record.index[0], record.weight[0], record.index[1], record.weight[1],
+                     record.index[2], record.weight[2]));
+    if (constant_field && record.count != 0 && m_result_tdata !== constant_field_beat[expected_group])
+      fail($sformatf("constant feature field not returned unchanged: expected %032h, seen %032h",
+                     constant_field_beat[expected_group], m_result_tdata));
+    if (vectors_active)
+      check_vector_result(data, expected_last, record.tag);
+    result_beats++;
+    if (expected_group == 3) begin
+      void'(expected_points.pop_front());
+      expected_group = 0;
+      result_edges.push_back(cycle);
+      result_phase_count[axil_edge]++;
+      if (record.last)
+        tile_last_result_edge = cycle;
+    end else begin
+      expected_group++;
+    end
+  endfunction
+
+  function automatic void check_vector_result(input logic [127:0] model_data, input logic model_last, input logic [7:0] model_tag);
+    logic [136:0] seen;
+    logic [136:0] model_beat;
+    if (vector_result_index >= vector_result_count) begin
+      fail("more result beats than result.hex holds");
+      return;
+    end
+    seen = {m_result_tlast, m_result_tuser, m_result_tdata};
+    model_beat = {model_last, model_tag, model_data};
+    if (seen !== vector_result[vector_result_index])
+      fail($sformatf("result beat %0d differs from result.hex: expected %035h, seen %035h",
+                     vector_result_index, vector_result[vector_result_index], seen));
+    if (model_beat !== vector_result[vector_result_index])
+      fail($sformatf("bench model differs from result.hex at beat %0d: model %035h, file %035h",
+                     vector_result_index, model_beat, vector_result[vector_result_index]));
+    vector_result_index++;
+  endfunction
+
+  // a tile ends once its load sections are in and its last result is sent
+  function automatic void watch_tile_end();
+    int end_edge;
+    if (model.section != SECTION_LOADED || !tile_dense_closed || expected_points.size() != 0)
+      return;
+    end_edge = tile_last_result_edge > tile_features_edge ? tile_last_result_edge : tile_features_edge;
+    history_end[history_end.size() - 1] = end_edge;
+    previous_last_result_edge = tile_last_result_edge;
+    previous_features_edge = tile_features_edge;
+    model.end_tile();
+  endfunction
+
+  // stream drivers
+  function automatic void step_load_driver();
+    if (load_valid && s_load_tready === 1'b1 && !core_in_reset) begin
+      load_valid = 0;
+      if (load_queue.size() > 0)
+        void'(load_queue.pop_front());
+    end
+    if (!load_valid && !core_in_reset && load_queue.size() > 0 && !random_percent(load_gap)) begin
+      load_valid = 1;
+      load_beat = load_queue[0];
+    end
+  endfunction
+
+  function automatic void step_dense_driver();
+    if (dense_valid && s_dense_tready === 1'b1 && !core_in_reset) begin
+      dense_valid = 0;
+      if (dense_queue.size() > 0)
+        void'(dense_queue.pop_front());
+    end
+    if (!dense_valid && !core_in_reset && dense_queue.size() > 0 && !random_percent(dense_gap)) begin
+      dense_valid = 1;
+      dense_beat = dense_queue[0];
+    end
+  endfunction
+
+  function automatic void step_result_sink();
+    if (core_in_reset) begin
+      result_ready = 1;
+      return;
+    end
+    if (result_stall_left > 0) begin
+      result_stall_left--;
+      result_ready = 0;
+      return;
+    end
+    if (random_percent(result_stall_percent)) begin
+      result_stall_left = 1 + random_below(result_stall_length);
+      result_ready = 0;
+      return;
+    end
+    result_ready = !random_percent(result_gap);
+  endfunction
+
+  // axi4-lite master, stepped on the clk edges that are axil_clk edges
+  function automatic void step_axil_master();
+    bit address_taken;
+    bit data_taken;
+    axil_edges_since_release++;
+    if (write_phase == 1) begin
+      address_taken = axil_awvalid && s_axil_awready === 1'b1;
+      data_taken = axil_wvalid && s_axil_wready === 1'b1;
+      if ((address_taken || data_taken) && axil_in_reset)
+        fail("AXI4-Lite write accepted during the AXI4-Lite reset");
+      if ((address_taken || data_taken) && axil_edges_since_release < 4)
+        fail($sformatf("AXI4-Lite write accepted on axil_clk edge %0d after the reset release", axil_edges_since_release));
+      if (address_taken) begin
+        axil_awvalid = 0;
+        write_address_edge = cycle;
+      end
+      if (data_taken) begin
+        axil_wvalid = 0;
+        write_data_edge = cycle;
+      end
+      if (write_address_edge >= 0 && write_data_edge >= 0) begin
+        if (write_address_edge != write_data_edge)
+          fail("awready and wready did not rise together");
+        register_write(write_current.address, write_current.data, write_data_edge + 2);
+        write_phase = 2;
+        write_response_due = cycle + 2;
+        axil_bready = !random_percent(axil_gap);
+      end else begin
+        if (write_current.address_delay > 0) begin
+          write_current.address_delay--;
+          if (write_current.address_delay == 0)
+            axil_awvalid = 1;
+        end
+        if (write_current.data_delay > 0) begin
+          write_current.data_delay--;
+          if (write_current.data_delay == 0)
+            axil_wvalid = 1;
+        end
+      end
+    end else if (write_phase == 2) begin
+      if (s_axil_bvalid === 1'b1 && axil_bready) begin
+        if (s_axil_bresp !== 2'b00)
+          fail($sformatf("bresp %0d for a write to %02h", s_axil_bresp, write_current.address));
+        axil_bready = 0;
+        write_phase = 0;
+        write_finished++;
+      end else begin
+        if (cycle == write_response_due && s_axil_bvalid !== 1'b1)
+          fail("bvalid did not follow in the next axil_clk cycle");
+        axil_bready = !random_percent(axil_gap);
+      end
+    end else if (s_axil_bvalid === 1'b1) begin
+      fail("bvalid without a write in flight");
+    end
+    if (write_phase == 0 && write_queue.size() > 0) begin
+      write_current = write_queue.pop_front();
+      write_phase = 1;
+      write_address_edge = -1;
+      write_data_edge = -1;
+      axil_awaddr = write_current.address;
+      axil_wdata = write_current.data;
+      axil_wstrb = write_current.strobe;
+      axil_awvalid = write_current.address_delay == 0;
+      axil_wvalid = write_current.data_delay == 0;
+    end
+
+    if (read_phase == 1) begin
+      if (axil_arvalid && s_axil_arready === 1'b1) begin
+        if (axil_in_reset)
+          fail("AXI4-Lite read accepted during the AXI4-Lite reset");
+        if (axil_edges_since_release < 4)
+          fail($sformatf("AXI4-Lite read accepted on axil_clk edge %0d after the reset release", axil_edges_since_release));
+        axil_release_watch = 0;
+        axil_arvalid = 0;
+        read_address_edge = cycle;
+        read_phase = 2;
+        read_response_due = cycle + 2;
+        axil_rready = !random_percent(axil_gap);
+      end else if (axil_release_watch && axil_edges_since_release >= 6 && !axil_in_reset) begin
+        fail("AXI4-Lite read presented at the reset release was not accepted by the sixth axil_clk edge");
+        axil_release_watch = 0;
+      end
+    end else if (read_phase == 2) begin
+      if (s_axil_rvalid === 1'b1 && axil_rready) begin
+        if (s_axil_rresp !== 2'b00)
+          fail($sformatf("rresp %0d for a read of %02h", s_axil_rresp, read_address));
+        read_data[read_finished] = s_axil_rdata;
+        read_lost[read_finished] = 0;
+        read_edge[read_finished] = read_address_edge;
+        // the value read is the state left by the acceptance edge, so it
+        // counts the events of the core cycle that ends with that edge
+        check_read(read_address, s_axil_rdata, read_address_edge + 1);
+        axil_rready = 0;
+        read_phase = 0;
+        read_finished++;
+      end else begin
+        if (cycle == read_response_due && s_axil_rvalid !== 1'b1)
+          fail("rvalid did not follow in the next axil_clk cycle");
+        axil_rready = !random_percent(axil_gap);
+      end
+    end else if (s_axil_rvalid === 1'b1) begin
+      fail("rvalid without a read in flight");
+    end
+    if (read_phase == 0 && read_queue.size() > 0) begin
+      read_address = read_queue.pop_front();
+      read_phase = 1;
+      axil_araddr = read_address;
+      axil_arvalid = 1;
+    end
+  endfunction
+
+  // transactions in flight at an axi4-lite reset are lost
+  function automatic void abandon_axil();
+    if (write_phase != 0) begin
+      write_lost[write_finished] = 1;
+      write_finished++;
+    end
+    if (read_phase != 0) begin
+      read_lost[read_finished] = 1;
+      read_data[read_finished] = '0;
+      read_edge[read_finished] = -1;
+      read_finished++;
+    end
+    write_phase = 0;
+    read_phase = 0;
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_bready = 0;
+    axil_arvalid = 0;
+    axil_rready = 0;
+  endfunction
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe = 4'hF, input int address_delay = 0, input int data_delay = 0);
+    int ticket;
+    write_request request;
+    ticket = write_requested;
+    write_requested++;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.address_delay = 4'(address_delay);
+    request.data_delay = 4'(data_delay);
+    write_queue.push_back(request);
+    while (write_finished <= ticket)
+      @(sampled);
+  endtask
+
+  function automatic void queue_read(input logic [7:0] address);
+    read_requested++;
+    read_queue.push_back(address);
+  endfunction
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output bit lost, output int edge_number);
+    int ticket;
+    ticket = read_requested;
+    read_requested++;
+    read_queue.push_back(address);
+    while (read_finished <= ticket)
+      @(sampled);
+    data = read_data[ticket];
+    lost = read_lost[ticket];
+    edge_number = read_edge[ticket];
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    bit lost;
+    int edge_number;
+    axil_read(address, data, lost, edge_number);
+    if (lost)
+      fail($sformatf("read of %02h lost", address));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %02h: expected %08h under mask %08h, read %08h", address, expected, mask, data));
+  endtask
+
+  // core side effects of a write, acting on the edge given
+  function automatic void register_write(input logic [7:0] address, input logic [31:0] data, input int act_edge);
+    if (core_in_reset)
+      return;
+    if (address == ADDRESS_CONTROL && data[0])
+      counter_clear_edges.push_back(act_edge);
+    if (address == ADDRESS_STATUS && data[11:8] != 0) begin
+      sticky_clear_edges.push_back(act_edge);
+      sticky_clear_bits.push_back(int'(data[11:8]));
+    end
+  endfunction
+
+  function automatic int counter_base(input int edge_number);
+    int base;
+    base = -1000000;
+    foreach (counter_clear_edges[k]) begin
+      if (counter_clear_edges[k] < edge_number && counter_clear_edges[k] > base)
+        base = counter_clear_edges[k];
+    end
+    return base;
+  endfunction
+
+  function automatic int count_between(ref int edges [$], input int base, input int edge_number);
+    int count;
+    count = 0;
+    foreach (edges[k]) begin
+      if (edges[k] >= base && edges[k] < edge_number)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int overlap(input int first, input int last, input int low, input int high);
+    int begin_edge;
+    int end_edge;
+    begin_edge = first > low ? first : low;
+    end_edge = last < high ? last : high;
+    return end_edge > begin_edge ? end_edge - begin_edge : 0;
+  endfunction
+
+  // expected register values; bits outside the mask are not known at that edge
+  function automatic void check_read(input logic [7:0] address, input logic [31:0] value, input int edge_number);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int base;
+    int low;
+    int high;
+    bit core_known;
+    expected = '0;
+    mask = '1;
+    core_known = registers_checked && !(edge_number >= core_reset_edge && edge_number <= core_reset_edge + RESET_CLEAR_CYCLES);
+    base = counter_base(edge_number);
+    case (address)
+      ADDRESS_ID: begin
+        expected = ID_VALUE;
+      end
+      ADDRESS_CONTROL: begin
+        expected = '0;
+      end
+      ADDRESS_STATUS: begin
+        if (!core_known)
+          mask = '0;
+        else
+          expected_status(edge_number, expected, mask);
+      end
+      ADDRESS_TILE_COUNT: begin
+        low = 0;
+        high = 0;
+        foreach (history_end[k]) begin
+          if (history_killed[k] || history_end[k] < 0)
+            continue;
+          if (history_end[k] >= base && history_end[k] + TILE_END_LATENCY < edge_number)
+            low++;
+          if (history_end[k] + TILE_END_LATENCY >= base && history_end[k] < edge_number)
+            high++;
+        end
+        if (core_known && (int'(value) < low || int'(value) > high))
+          fail($sformatf("TILE_COUNT read %0d, address accepted at cycle %0d, expected %0d to %0d", value, edge_number - 1, low, high));
+        mask = '0;
+      end
+      ADDRESS_DENSE_COUNT: begin
+        expected = count_between(dense_edges, base, edge_number);
+        if (!core_known)
+          mask = '0;
+      end
+      ADDRESS_RESULT_COUNT: begin
+        expected = count_between(result_edges, base, edge_number);
+        if (!core_known)
+          mask = '0;
+      end
+      ADDRESS_BUSY_CYCLES: begin
+        low = 0;
+        high = 0;
+        foreach (history_start[k]) begin
+          int finish_low;
+          int finish_high;
+          finish_low = history_end[k] < 0 ? edge_number : history_end[k];
+          finish_high = history_end[k] < 0 ? edge_number : history_end[k] + TILE_END_LATENCY;
+          if (history_killed[k]) begin
+            finish_low = history_end[k];
+            finish_high = history_end[k];
+          end
+          low += overlap(history_start[k] + 1, finish_low, base, edge_number);
+          high += overlap(history_start[k] - 1, finish_high, base, edge_number);
+        end
+        if (core_known && (int'(value) < low || int'(value) > high))
+          fail($sformatf("BUSY_CYCLES read %0d, address accepted at cycle %0d, expected %0d to %0d", value, edge_number - 1, low, high));
+        mask = '0;
+      end
+      default: begin
+        expected = '0;
+      end
+    endcase
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("read of %02h accepted at cycle %0d: expected %08h under mask %08h, read %08h",
+                     address, edge_number - 1, expected, mask, value));
+  endfunction
+
+  function automatic void expected_status(input int edge_number, output logic [31:0] expected, output logic [31:0] mask);
+    bit active_known;
+    bit open_known;
+    expected = '0;
+    mask = '1;
+
+    // in reset
+    if (edge_number >= core_reset_edge + RESET_CLEAR_CYCLES && (core_in_reset || edge_number <= core_release_edge + 1)) begin
+      expected[STATUS_IN_RESET] = 1;
+      return;
+    end
+    if (edge_number > core_release_edge + 1 && edge_number < core_release_edge + RESET_RELEASE_CYCLES + 4)
+      mask[STATUS_IN_RESET] = 0;
+
+    // tile state
+    foreach (history_start[k]) begin
+      int active_end;
+      int ready;
+      int last_dense;
+      active_end = history_end[k] < 0 ? edge_number : history_end[k];
+      if (history_coordinates[k] >= 0 && edge_number >= history_coordinates[k] + 3 && edge_number <= active_end)
+        expected[STATUS_TILE_ACTIVE] = 1;
+      else if (edge_number > history_start[k] && edge_number <= active_end + TILE_END_LATENCY)
+        mask[STATUS_TILE_ACTIVE] = 0;
+      ready = history_dense_ready[k];
+      last_dense = history_last_dense[k] < 0 ? edge_number : history_last_dense[k];
+      if (history_killed[k] && last_dense > history_end[k])
+        last_dense = history_end[k];
+      if (ready >= 0 && edge_number >= ready + 2 && edge_number <= last_dense)
+        expected[STATUS_DENSE_OPEN] = 1;
+      else if (history_coordinates[k] >= 0 && edge_number > history_coordinates[k] && edge_number <= last_dense + 2)
+        mask[STATUS_DENSE_OPEN] = 0;
+    end
+    if (expected[STATUS_TILE_ACTIVE])
+      mask[STATUS_TILE_ACTIVE] = 1;
+    if (expected[STATUS_DENSE_OPEN])
+      mask[STATUS_DENSE_OPEN] = 1;
+
+    // sticky bits
+    for (int b = STATUS_CELL_ORDER; b <= STATUS_LOAD_USER; b++) begin
+      bit set;
+      bit unknown;
+      set = 0;
+      unknown = 0;
+      foreach (sticky_event_edges[k]) begin
+        int state;
+        if (sticky_event_bits[k] != b || sticky_event_edges[k] >= edge_number)
+          continue;
+        state = sticky_event_edges[k] + STICKY_LATENCY < edge_number ? 1 : 2;
+        foreach (core_reset_edges[r]) begin
+          if (core_reset_edges[r] > sticky_event_edges[k] && core_reset_edges[r] + RESET_CLEAR_CYCLES < edge_number)
+            state = 0;
+        end
+        foreach (sticky_clear_edges[c]) begin
+          if (sticky_clear_bits[c][b - STATUS_CELL_ORDER] == 1'b0)
+            continue;
+          if (sticky_clear_edges[c] >= edge_number || sticky_clear_edges[c] < sticky_event_edges[k])
+            continue;
+          if (sticky_clear_edges[c] > sticky_event_edges[k] + STICKY_LATENCY)
+            state = 0;
+          else if (state != 0)
+            state = 2;
+        end
+        if (state == 1)
+          set = 1;
+        if (state == 2)
+          unknown = 1;
+      end
+      expected[b] = set;
+      if (!set && unknown)
+        mask[b] = 0;
+    end
+  endfunction
+
+  // resets; every change is made at the edge seen and driven at the next falling edge
+  task automatic assert_core_reset();
+    rst_n_drive = 0;
+    core_in_reset = 1;
+    monitoring = 1;
+    core_reset_edge = cycle + 1;
+    core_release_watch = 0;
+    model.core_reset();
+    expected_points.delete();
+    expected_group = 0;
+    result_waiting = 0;
+    load_queue.delete();
+    dense_queue.delete();
+    if (!load_valid)
+      load_beat = {2'b00, random_beat()};
+    if (!dense_valid)
+      dense_beat = {1'b0, random_word()};
+    load_valid = 1;
+    dense_valid = 1;
+    result_ready = 1;
+    tile_dense_closed = 0;
+    foreach (history_end[k]) begin
+      if (history_end[k] < 0) begin
+        history_killed[k] = 1;
+        history_end[k] = core_reset_edge;
+      end
+    end
+    counter_clear_edges.push_back(core_reset_edge);
+    core_reset_edges.push_back(core_reset_edge);
+    if (!rst_n_drive && !axil_rst_n_drive) begin
+      joint_reset_edge = core_reset_edge;
+      phase_glitch_seen = 0;
+    end
+  endtask
+
+  task automatic release_core_reset();
+    rst_n_drive = 1;
+    core_in_reset = 0;
+    core_release_edge = cycle;
+    load_valid = load_queue.size() > 0;
+    if (load_valid)
+      load_beat = load_queue[0];
+    dense_valid = dense_queue.size() > 0;
+    if (dense_valid)
+      dense_beat = dense_queue[0];
+    core_release_watch = load_valid;
+  endtask
+
+  task automatic assert_axil_reset();
+    axil_rst_n_drive = 0;
+    axil_in_reset = 1;
+    axil_monitoring = 1;
+    abandon_axil();
+    if (!rst_n_drive && !axil_rst_n_drive) begin
+      joint_reset_edge = cycle + 1;
+      phase_glitch_seen = 0;
+    end
+  endtask
+
+  task automatic release_axil_reset();
+    axil_rst_n_drive = 1;
+    axil_in_reset = 0;
+    axil_release_edge = cycle;
+    axil_edges_since_release = 0;
+    axil_release_watch = read_phase == 1;
+  endtask
+
+  task automatic check_core_release();
+    int deadline;
+    deadline = core_release_edge + RESET_RELEASE_CYCLES + 1;
+    while (core_release_watch && cycle < deadline)
+      @(sampled);
+    if (core_release_watch) begin
+      fail("load port did not accept within 10 cycles of the core reset release");
+      core_release_watch = 0;
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n_drive = 1;
+    axil_rst_n_drive = 1;
+    wait_cycles(3);
+    assert_core_reset();
+    wait_cycles(1);
+    assert_axil_reset();
+    wait_cycles(20);
+    release_core_reset();
+    release_axil_reset();
+    wait_cycles(RESET_RELEASE_CYCLES + 4);
+    phase_checking = 1;
+    registers_checked = 1;
+  endtask
+
+  // stimulus: coarse points of the tile under construction
+  function automatic logic [23:0] point_at(input int x, input int y, input int z);
+    return {8'(z), 8'(y), 8'(x)};
+  endfunction
+
+  function automatic int point_cell(input logic [23:0] point);
+    return cell_number(point[7:0], point[15:8], point[23:16]);
+  endfunction
+
+  // orders tile_points by cell with the cells in a random order
+  task automatic group_by_cell();
+    int rank [0:511];
+    int count [0:511];
+    int offset [0:511];
+    logic [23:0] sorted [$];
+    for (int c = 0; c < 512; c++)
+      rank[c] = c;
+    for (int c = 511; c > 0; c--) begin
+      int other;
+      int swap;
+      other = random_below(c + 1);
+      swap = rank[c];
+      rank[c] = rank[other];
+      rank[other] = swap;
+    end
+    for (int c = 0; c < 512; c++)
+      count[c] = 0;
+    foreach (tile_points[k])
+      count[rank[point_cell(tile_points[k])]]++;
+    offset[0] = 0;
+    for (int c = 1; c < 512; c++)
+      offset[c] = offset[c - 1] + count[c - 1];
+    sorted = tile_points;
+    foreach (tile_points[k]) begin
+      int r;
+      r = rank[point_cell(tile_points[k])];
+      sorted[offset[r]] = tile_points[k];
+      offset[r]++;
+    end
+    tile_points = sorted;
+  endtask
+
+  task automatic uniform_points(input int count);
+    tile_points.delete();
+    for (int k = 0; k < count; k++)
+      tile_points.push_back(24'(random_word()));
+    group_by_cell();
+  endtask
+
+  // points around a few random centres, to fill cells unevenly
+  task automatic clustered_points(input int count, input int clusters, input int spread);
+    logic [23:0] centre [$];
+    tile_points.delete();
+    for (int k = 0; k < clusters; k++)
+      centre.push_back(24'(random_word()));
+    for (int k = 0; k < count; k++) begin
+      logic [23:0] base;
+      logic [23:0] point;
+      base = centre[random_below(clusters)];
+      for (int axis = 0; axis < 3; axis++) begin
+        int value;
+        value = int'(base[8 * axis +: 8]) + random_below(2 * spread + 1) - spread;
+        if (value < 0)
+          value = 0;
+        if (value > 255)
+          value = 255;
+        point[8 * axis +: 8] = 8'(value);
+      end
+      tile_points.push_back(point);
+    end
+    group_by_cell();
+  endtask
+
+  task automatic random_features();
+    tile_features.delete();
+    for (int k = 0; k < 4 * tile_points.size(); k++)
+      tile_features.push_back(random_beat());
+  endtask
+
+  task automatic constant_features(input logic [127:0] beat [0:3]);
+    tile_features.delete();
+    for (int k = 0; k < tile_points.size(); k++) begin
+      for (int g = 0; g < 4; g++)
+        tile_features.push_back(beat[g]);
+    end
+  endtask
+
+  // coordinate words, with invalid words placed before a point at the given
+  // rate and garbage in the ignored bits
+  task automatic queue_coordinates(input int hole_percent = 0, input bit garbage = 1, input bit zero_padding = 0);
+    logic [31:0] words [$];
+    foreach (tile_points[k]) begin
+      while (random_percent(hole_percent))
+        words.push_back(zero_padding ? 32'h0 : {1'b0, 31'(random_word())});
+      words.push_back({1'b1, garbage ? 7'(random_word()) : 7'h00, tile_points[k]});
+    end
+    if (words.size() == 0)
+      words.push_back(zero_padding ? 32'h0 : {1'b0, 31'(random_word())});
+    while (words.size() % 4 != 0)
+      words.push_back(zero_padding ? 32'h0 : {1'b0, 31'(random_word())});
+    for (int k = 0; k < words.size(); k += 4)
+      load_queue.push_back({k + 4 == words.size(), 1'b0, words[k + 3], words[k + 2], words[k + 1], words[k]});
+  endtask
+
+  task automatic queue_features();
+    foreach (tile_features[k])
+      load_queue.push_back({k == tile_features.size() - 1, 1'b1, tile_features[k]});
+  endtask
+
+  task automatic add_dense(input int x, input int y, input int z);
+    tile_dense.push_back({1'b0, 8'(random_word()), 8'(z), 8'(y), 8'(x)});
+  endtask
+
+  task automatic uniform_dense(input int count);
+    for (int k = 0; k < count; k++)
+      add_dense(random_below(256), random_below(256), random_below(256));
+  endtask
+
+  // dense points close to coarse points, some of them on a coarse point
+  task automatic near_dense(input int count, input int spread);
+    for (int k = 0; k < count; k++) begin
+      logic [23:0] base;
+      int coordinate [0:2];
+      if (tile_points.size() == 0) begin
+        add_dense(random_below(256), random_below(256), random_below(256));
+        continue;
+      end
+      base = tile_points[random_below(tile_points.size())];
+      for (int axis = 0; axis < 3; axis++) begin
+        coordinate[axis] = int'(base[8 * axis +: 8]) + random_below(2 * spread + 1) - spread;
+        if (coordinate[axis] < 0)
+          coordinate[axis] = 0;
+        if (coordinate[axis] > 255)
+          coordinate[axis] = 255;
+      end
+      add_dense(coordinate[0], coordinate[1], coordinate[2]);
+    end
+  endtask
+
+  task automatic queue_dense();
+    if (tile_dense.size() == 0)
+      add_dense(random_below(256), random_below(256), random_below(256));
+    tile_dense[tile_dense.size() - 1][32] = 1'b1;
+    foreach (tile_dense[k])
+      dense_queue.push_back(tile_dense[k]);
+    tile_dense.delete();
+  endtask
+
+  task automatic queue_tile(input int hole_percent = 10);
+    queue_coordinates(hole_percent);
+    queue_features();
+    queue_dense();
+  endtask
+
+  task automatic wait_load_sent();
+    while (load_queue.size() > 0 || load_valid)
+      @(sampled);
+  endtask
+
+  task automatic wait_idle();
+    while (load_queue.size() > 0 || load_valid || dense_queue.size() > 0 || dense_valid
+           || expected_points.size() > 0 || model.section != SECTION_IDLE)
+      @(sampled);
+    wait_cycles(TILE_END_LATENCY + 8);
+  endtask
+
+  task automatic set_gaps(input int load, input int dense, input int result);
+    load_gap = load;
+    dense_gap = dense;
+    result_gap = result;
+  endtask
+
+  task automatic random_gaps();
+    load_gap = random_below(4) == 0 ? 0 : random_below(70);
+    dense_gap = random_below(4) == 0 ? 0 : random_below(70);
+    result_gap = random_below(4) == 0 ? 0 : random_below(60);
+    result_stall_percent = random_below(3) == 0 ? 2 : 0;
+    result_stall_length = 30;
+    axil_gap = random_below(50);
+  endtask
+
+  task automatic expect_sticky(input logic [3:0] bits);
+    expect_register(ADDRESS_STATUS, {20'h0, bits, 8'h00}, 32'h0000_0F00);
+  endtask
+
+  // background register traffic; the generic read check judges every value
+  task automatic background_reader();
+    logic [7:0] addresses [0:9];
+    addresses = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_TILE_COUNT, ADDRESS_DENSE_COUNT,
+                  ADDRESS_RESULT_COUNT, ADDRESS_BUSY_CYCLES, 8'h1C, 8'h40, 8'hFC};
+    while (background_reads) begin
+      logic [31:0] data;
+      bit lost;
+      int edge_number;
+      axil_read(addresses[random_below(10)], data, lost, edge_number);
+      wait_cycles(random_below(12));
+    end
+  endtask
+
+  task automatic background_writer();
+    while (background_writes) begin
+      wait_cycles(100 + random_below(400));
+      if (!background_writes)
+        break;
+      if (random_percent(50))
+        axil_write(ADDRESS_CONTROL, 32'h1, 4'(random_word()));
+      else
+        axil_write(8'h20 + 8'(4 * random_below(8)), random_word());
+    end
+  endtask
+
+  task automatic check_final_counts(input int tiles, input int points);
+    wait_idle();
+    expect_register(ADDRESS_TILE_COUNT, tiles);
+    expect_register(ADDRESS_DENSE_COUNT, points);
+    expect_register(ADDRESS_RESULT_COUNT, points);
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h0000_0007);
+  endtask
+
+  // workload: features loaded first, then dense points with the result ready held high
+  task automatic run_workload();
+    int dense_cycles;
+    set_gaps(0, 0, 0);
+    uniform_points(1024);
+    random_features();
+    queue_coordinates(0);
+    queue_features();
+    wait_load_sent();
+    wait_cycles(64);
+    uniform_dense(1024);
+    queue_dense();
+    wait_idle();
+    dense_cycles = tile_last_result_edge - tile_first_dense_edge;
+    $display("FIGURE dense_cycles %0d", dense_cycles);
+    check_final_counts(1, 1024);
+    expect_sticky(4'h0);
+  endtask
+
+  task automatic random_tile();
+    int count;
+    int choice;
+    choice = random_below(10);
+    if (choice == 0)
+      count = random_below(4);
+    else if (choice == 9)
+      count = 512 + random_below(513);
+    else
+      count = random_below(300);
+    if (random_percent(50))
+      uniform_points(count);
+    else
+      clustered_points(count, 1 + random_below(6), 4 + random_below(40));
+    random_features();
+    if (random_percent(50))
+      uniform_dense(1 + random_below(40));
+    else
+      near_dense(1 + random_below(40), random_below(12));
+    queue_tile(random_below(30));
+  endtask
+
+  task automatic run_random();
+    int tiles;
+    tiles = 12;
+    background_reads = 1;
+    fork
+      background_reader();
+    join_none
+    for (int k = 0; k < tiles; k++) begin
+      random_gaps();
+      random_tile();
+      if (random_percent(30))
+        wait_load_sent();
+    end
+    wait_idle();
+    background_reads = 0;
+    wait_cycles(40);
+    expect_register(ADDRESS_TILE_COUNT, tiles);
+    expect_sticky(4'h0);
+  endtask
+
+  // limits of the tile format and of the weights
+  task automatic run_limits();
+    logic [127:0] constant [0:3];
+    int tiles;
+    tiles = 0;
+    set_gaps(20, 20, 20);
+
+    // empty tile
+    tile_points.delete();
+    tile_features.delete();
+    add_dense(4, 4, 4);
+    uniform_dense(3);
+    queue_tile(0);
+    tiles++;
+
+    // one point, then three points in one cell
+    tile_points.delete();
+    tile_points.push_back(point_at(40, 50, 60));
+    random_features();
+    add_dense(40, 50, 60);
+    add_dense(41, 50, 60);
+    add_dense(200, 200, 200);
+    add_dense(0, 0, 0);
+    queue_tile(0);
+    tiles++;
+    tile_points = '{point_at(10, 10, 10), point_at(12, 10, 10), point_at(10, 13, 10)};
+    random_features();
+    add_dense(10, 10, 10);
+    add_dense(11, 11, 10);
+    add_dense(4, 4, 4);
+    add_dense(0, 0, 0);
+    add_dense(47, 47, 47);
+    queue_tile(0);
+    tiles++;
+
+    // 1,021 points with zero padding words, and a dense point at (4,4,4)
+    uniform_points(1021);
+    random_features();
+    add_dense(4, 4, 4);
+    add_dense(0, 0, 0);
+    uniform_dense(20);
+    queue_coordinates(0, 0, 1);
+    queue_features();
+    queue_dense();
+    tiles++;
+
+    uniform_points(1024);
+    random_features();
+    uniform_dense(24);
+    queue_tile(0);
+    tiles++;
+
+    // 256 points in cell (3,3,3): eight on one spot, six at distance 10
+    // from it, the rest spread over the cell
+    tile_points.delete();
+    for (int k = 0; k < 8; k++)
+      tile_points.push_back(point_at(110, 110, 110));
+    tile_points.push_back(point_at(100, 110, 110));
+    tile_points.push_back(point_at(120, 110, 110));
+    tile_points.push_back(point_at(110, 100, 110));
+    tile_points.push_back(point_at(110, 120, 110));
+    tile_points.push_back(point_at(110, 110, 100));
+    tile_points.push_back(point_at(110, 110, 120));
+    while (tile_points.size() < 256)
+      tile_points.push_back(point_at(96 + random_below(32), 96 + random_below(32), 96 + random_below(32)));
+    random_features();
+    add_dense(110, 110, 110);
+    add_dense(111, 110, 110);
+    add_dense(110, 110, 111);
+    add_dense(96, 96, 96);
+    add_dense(127, 127, 127);
+    near_dense(6, 3);
+    queue_tile(0);
+    tiles++;
+
+    // 256 points of parity 0 over its cells, and points of other parities
+    tile_points.delete();
+    for (int k = 0; k < 256; k++)
+      tile_points.push_back(point_at(64 * random_below(4) + random_below(32), 64 * random_below(4) + random_below(32),
+                                     64 * random_below(4) + random_below(32)));
+    for (int k = 0; k < 100; k++)
+      tile_points.push_back(point_at(32 + 64 * random_below(4) + random_below(32), random_below(256), random_below(256)));
+    group_by_cell();
+    random_features();
+    near_dense(12, 20);
+    queue_tile(5);
+    tiles++;
+
+    // coordinates 0 and 255
+    tile_points.delete();
+    for (int k = 0; k < 8; k++)
+      tile_points.push_back(point_at(k[0] ? 255 : 0, k[1] ? 255 : 0, k[2] ? 255 : 0));
+    tile_points.push_back(point_at(0, 0, 1));
+    tile_points.push_back(point_at(255, 255, 254));
+    tile_points.push_back(point_at(1, 0, 0));
+    group_by_cell();
+    random_features();
+    for (int k = 0; k < 8; k++)
+      add_dense(k[0] ? 255 : 0, k[1] ? 255 : 0, k[2] ? 255 : 0);
+    add_dense(16, 16, 16);
+    add_dense(17, 0, 0);
+    add_dense(239, 255, 255);
+    add_dense(240, 255, 255);
+    queue_tile(0);
+    tiles++;
+
+    // equal distances across banks, three and two candidates at distance 0,
+    // a zero sum with a farther third, distances (1,1,2), exactly two
+    // candidates, and no candidate
+    tile_points = '{point_at(63, 64, 64), point_at(65, 64, 64), point_at(64, 63, 64), point_at(64, 65, 64),
+                    point_at(64, 64, 63), point_at(64, 64, 65),
+                    point_at(150, 150, 150), point_at(150, 150, 150), point_at(150, 150, 150),
+                    point_at(200, 40, 40), point_at(200, 40, 40), point_at(220, 60, 60),
+                    point_at(101, 200, 30), point_at(100, 201, 30), point_at(101, 200, 31),
+                    point_at(240, 10, 240), point_at(250, 6, 250),
+                    point_at(30, 30, 220), point_at(30, 30, 220)};
+    group_by_cell();
+    random_features();
+    add_dense(64, 64, 64);
+    add_dense(150, 150, 150);
+    add_dense(150, 150, 151);
+    add_dense(200, 40, 40);
+    add_dense(201, 41, 40);
+    add_dense(100, 200, 30);
+    add_dense(250, 5, 250);
+    add_dense(30, 30, 220);
+    add_dense(30, 200, 200);
+    queue_tile(0);
+    tiles++;
+
+    // constant feature fields come back unchanged
+    wait_idle();
+    constant = '{{16{8'h80}}, {16{8'h80}}, {16{8'h80}}, {16{8'h80}}};
+    constant_field_beat = constant;
+    constant_field = 1;
+    uniform_points(200);
+    constant_features(constant);
+    near_dense(20, 6);
+    add_dense(150, 150, 150);
+    queue_tile(0);
+    tiles++;
+    wait_idle();
+    constant = '{{16{8'h7F}}, {16{8'h7F}}, {16{8'h7F}}, {16{8'h7F}}};
+    for (int g = 0; g < 4; g++)
+      constant[g][127:64] = {random_word(), random_word()};
+    constant_field_beat = constant;
+    clustered_points(150, 3, 20);
+    constant_features(constant);
+    near_dense(20, 4);
+    uniform_dense(10);
+    queue_tile(0);
+    tiles++;
+    wait_idle();
+    constant_field = 0;
+
+    check_final_counts(tiles, dense_edges.size());
+    expect_sticky(4'h0);
+  endtask
+
+  // malformed load sections, each followed by a clean tile
+  task automatic run_malformed();
+    set_gaps(10, 10, 10);
+    axil_gap = 30;
+
+    // a cell that appears again after another cell
+    tile_points = '{point_at(10, 10, 10), point_at(12, 11, 10), point_at(40, 10, 10), point_at(41, 12, 10),
+                    point_at(11, 10, 10), point_at(10, 11, 10), point_at(80, 80, 80), point_at(81, 81, 80)};
+    random_features();
+    add_dense(10, 10, 10);
+    add_dense(11, 10, 10);
+    add_dense(40, 10, 10);
+    add_dense(80, 80, 80);
+    queue_tile(0);
+    wait_idle();
+    expect_sticky(4'b0001);
+    axil_write(ADDRESS_STATUS, 32'h0000_0200);
+    expect_sticky(4'b0001);
+    axil_write(ADDRESS_STATUS, 32'h0000_0100, 4'h0);
+    expect_sticky(4'b0000);
+    clean_tile();
+
+    // the same error again, one cycle later
+    wait_cycles(1);
+    tile_points = '{point_at(200, 10, 10), point_at(230, 10, 10), point_at(201, 10, 10), point_at(10, 200, 10)};
+    random_features();
+    add_dense(200, 10, 10);
+    add_dense(231, 10, 10);
+    queue_tile(0);
+    wait_idle();
+    expect_sticky(4'b0001);
+    axil_write(ADDRESS_STATUS, 32'h0000_0F00);
+    expect_sticky(4'b0000);
+
+    // 260 points of parity 0, then points of parity 1
+    tile_points.delete();
+    for (int k = 0; k < 200; k++)
+      tile_points.push_back(point_at(random_below(32), random_below(32), random_below(32)));
+    for (int k = 0; k < 60; k++)
+      tile_points.push_back(point_at(64 + random_below(32), random_below(32), random_below(32)));
+    for (int k = 0; k < 20; k++)
+      tile_points.push_back(point_at(32 + random_below(32), random_below(32), random_below(32)));
+    random_features();
+    near_dense(24, 8);
+    add_dense(70, 10, 10);
+    add_dense(90, 30, 30);
+    add_dense(40, 10, 10);
+    queue_tile(0);
+    wait_idle();
+    expect_sticky(4'b0010);
+    axil_write(ADDRESS_STATUS, 32'h0000_0D00);
+    expect_sticky(4'b0010);
+    axil_write(ADDRESS_STATUS, 32'h0000_0200);
+    expect_sticky(4'b0000);
+    clean_tile();
+
+    // wrong tuser in both sections
+    uniform_points(40);
+    random_features();
+    near_dense(10, 5);
+    queue_coordinates(0);
+    load_queue[load_queue.size() - 3][128] = 1'b1;
+    queue_features();
+    load_queue[load_queue.size() - 7][128] = 1'b0;
+    queue_dense();
+    wait_idle();
+    expect_sticky(4'b1000);
+    axil_write(ADDRESS_STATUS, 32'h0000_0800);
+    expect_sticky(4'b0000);
+    clean_tile();
+
+    // an empty tile whose only beat has tuser set
+    tile_points.delete();
+    tile_features.delete();
+    add_dense(1, 2, 3);
+    queue_coordinates(0);
+    load_queue[load_queue.size() - 1][128] = 1'b1;
+    queue_dense();
+    wait_idle();
+    expect_sticky(4'b1000);
+    axil_write(ADDRESS_STATUS, 32'h0000_0800);
+
+    // a full tile, then a short feature section over the same indices, so
+    // that the points left out read the previous tile's features
+    uniform_points(64);
+    random_features();
+    near_dense(4, 4);
+    queue_tile(0);
+    wait_idle();
+    uniform_points(48);
+    random_features();
+    tile_features = tile_features[0:4 * 30 + 1];
+    near_dense(30, 3);
+    queue_tile(0);
+    wait_idle();
+    expect_sticky(4'b0100);
+    axil_write(ADDRESS_STATUS, 32'h0000_0400);
+    expect_sticky(4'b0000);
+
+    // a long feature section
+    uniform_points(20);
+    random_features();
+    for (int k = 0; k < 9; k++)
+      tile_features.push_back(random_beat());
+    near_dense(12, 4);
+    queue_tile(0);
+    wait_idle();
+    expect_sticky(4'b0100);
+    axil_write(ADDRESS_STATUS, 32'h0000_0400);
+    expect_sticky(4'b0000);
+    clean_tile();
+
+    // three errors in one tile
+    tile_points = '{point_at(10, 10, 10), point_at(50, 10, 10), point_at(11, 10, 10), point_at(90, 90, 90)};
+    random_features();
+    void'(tile_features.pop_back());
+    add_dense(10, 10, 10);
+    add_dense(90, 90, 90);
+    queue_coordinates(0);
+    load_queue[load_queue.size() - 1][128] = 1'b1;
+    queue_features();
+    queue_dense();
+    wait_idle();
+    expect_sticky(4'b1101);
+    axil_write(ADDRESS_STATUS, 32'h0000_0F00);
+    expect_sticky(4'b0000);
+    clean_tile();
+  endtask
+
+  task automatic clean_tile();
+    uniform_points(100);
+    random_features();
+    near_dense(16, 10);
+    queue_tile(10);
+    wait_idle();
+    expect_sticky(4'b0000);
+  endtask
+
+  // result backpressure: long and short stalls of the result ready
+  task automatic run_backpressure();
+    set_gaps(0, 0, 50);
+    result_stall_percent = 3;
+    result_stall_length = 80;
+    uniform_points(600);
+    random_features();
+    uniform_dense(120);
+    queue_tile(5);
+    clustered_points(200, 2, 30);
+    random_features();
+    near_dense(80, 10);
+    queue_tile(5);
+    wait_load_sent();
+    result_stall_percent = 0;
+    result_stall_left = 1500;
+    wait_cycles(1600);
+    set_gaps(0, 0, 90);
+    wait_cycles(1500);
+    set_gaps(30, 30, 0);
+    uniform_points(100);
+    random_features();
+    uniform_dense(60);
+    queue_tile(5);
+    result_stall_percent = 5;
+    result_stall_length = 10;
+    wait_idle();
+    result_stall_percent = 0;
+    check_final_counts(3, 260);
+  endtask
+
+  // gathers while features load, back-to-back tiles, and a tile that ends
+  // while its features load followed at once by the next tile
+  task automatic run_overlap();
+    logic [23:0] corner_points [$];
+    int first_tile;
+    set_gaps(0, 0, 0);
+
+    // dense points sent with the coordinates, features at full rate
+    uniform_points(1024);
+    random_features();
+    uniform_dense(200);
+    queue_tile(0);
+    wait_idle();
+
+    // back-to-back small tiles
+    for (int k = 0; k < 6; k++) begin
+      uniform_points(random_below(60));
+      random_features();
+      near_dense(1 + random_below(12), 6);
+      queue_tile(10);
+    end
+    wait_idle();
+
+    // corner cells first, and dense points that see only them
+    tile_points.delete();
+    for (int k = 0; k < 40; k++)
+      tile_points.push_back(point_at(random_below(64), random_below(64), random_below(64)));
+    group_by_cell();
+    corner_points = tile_points;
+    tile_points.delete();
+    for (int k = 0; k < 900; k++)
+      tile_points.push_back(point_at(64 + random_below(192), 64 + random_below(192), random_below(256)));
+    group_by_cell();
+    tile_points = {corner_points, tile_points};
+    random_features();
+    for (int k = 0; k < 12; k++)
+      add_dense(random_below(40), random_below(40), random_below(40));
+    first_tile = tile_number + 1;
+    queue_tile(0);
+
+    // the same points with new features arriving slowly, and dense points
+    // everywhere, so that gathers must wait for the new words
+    random_features();
+    uniform_dense(60);
+    near_dense(20, 4);
+    queue_tile(0);
+    while (tile_number <= first_tile)
+      @(sampled);
+    if (previous_last_result_edge >= previous_features_edge)
+      fail("bench: the early tile's last result did not leave while its features loaded");
+    load_gap = 60;
+    wait_idle();
+    check_final_counts(9, dense_edges.size());
+  endtask
+
+  // register map, strobes and events in both core phases
+  task automatic run_registers();
+    logic [31:0] data;
+    bit lost;
+    int first_edge;
+    int second_edge;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    set_gaps(0, 0, 0);
+    axil_gap = 0;
+
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_CONTROL, 0);
+    expect_register(ADDRESS_STATUS, 0);
+    for (int k = 7; k < 64; k += 7)
+      expect_register(8'(4 * k), 0);
+    axil_write(ADDRESS_ID, 32'hFFFF_FFFF);
+    axil_write(ADDRESS_TILE_COUNT, 32'h1234_5678);
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_TILE_COUNT, 0);
+
+    // a long tile whose dense points wait until the busy counter has been read
+    uniform_points(512);
+    random_features();
+    queue_coordinates(0);
+    queue_features();
+    load_gap = 70;
+    while (tile_coordinates_edge < 0)
+      @(sampled);
+    wait_cycles(1200);
+    expect_register(ADDRESS_STATUS, 32'h3, 32'h7);
+    axil_read(ADDRESS_BUSY_CYCLES, first_value, lost, first_edge);
+    wait_cycles(random_below(20));
+    axil_read(ADDRESS_BUSY_CYCLES, second_value, lost, second_edge);
+    if (second_value - first_value != second_edge - first_edge)
+      fail($sformatf("BUSY_CYCLES advanced %0d in %0d cycles", second_value - first_value, second_edge - first_edge));
+
+    // counter clears while the busy counter runs, with skewed address and data
+    for (int k = 0; k < 6; k++) begin
+      axil_write(ADDRESS_CONTROL, 32'h1, 4'(k), k % 3, (k / 3) * 2);
+      wait_cycles(random_below(7));
+      axil_read(ADDRESS_BUSY_CYCLES, data, lost, first_edge);
+    end
+
+    // dense traffic, with clears and reads, a read and a write in flight together
+    uniform_dense(300);
+    queue_dense();
+    dense_gap = 40;
+    result_gap = 30;
+    for (int k = 0; k < 30; k++) begin
+      fork
+        axil_write(random_percent(50) ? ADDRESS_CONTROL : ADDRESS_STATUS, 32'h0000_0F01, 4'(random_word()),
+                   random_below(3), random_below(3));
+        axil_read(random_percent(50) ? ADDRESS_DENSE_COUNT : ADDRESS_RESULT_COUNT, data, lost, first_edge);
+      join
+      axil_read(ADDRESS_BUSY_CYCLES, data, lost, first_edge);
+      axil_read(ADDRESS_STATUS, data, lost, first_edge);
+      wait_cycles(random_below(30));
+    end
+
+    // status after the last dense point while results are held back
+    while (dense_queue.size() > 0 || dense_valid)
+      @(sampled);
+    result_stall_left = 400;
+    wait_cycles(20);
+    expect_register(ADDRESS_STATUS, 32'h1, 32'h3);
+    wait_idle();
+    expect_register(ADDRESS_STATUS, 32'h0);
+    expect_register(ADDRESS_TILE_COUNT, 1);
+    axil_write(ADDRESS_CONTROL, 32'h0);
+    axil_write(8'h84, 32'h1);
+    expect_register(ADDRESS_TILE_COUNT, 1);
+    axil_write(ADDRESS_CONTROL, 32'h1, 4'h0);
+    expect_register(ADDRESS_TILE_COUNT, 0);
+    expect_register(ADDRESS_DENSE_COUNT, 0);
+    expect_register(ADDRESS_RESULT_COUNT, 0);
+    expect_register(ADDRESS_BUSY_CYCLES, 0);
+
+    // sticky bits against unmapped and zero writes
+    tile_points = '{point_at(10, 10, 10), point_at(50, 10, 10), point_at(11, 10, 10)};
+    random_features();
+    add_dense(10, 10, 10);
+    queue_tile(0);
+    wait_idle();
+    axil_write(8'h88, 32'h0000_0F00);
+    axil_write(ADDRESS_STATUS, 32'h0000_00FF);
+    expect_sticky(4'b0001);
+    axil_write(ADDRESS_STATUS, 32'h0000_0100);
+    expect_sticky(4'b0000);
+
+    if (dense_phase_count[0] == 0 || dense_phase_count[1] == 0)
+      fail("bench: dense points were not accepted in both core phases");
+    if (result_phase_count[0] == 0 || result_phase_count[1] == 0)
+      fail("bench: results were not sent in both core phases");
+  endtask
+
+  // core reset alone in mid-traffic, register traffic going on
+  task automatic run_core_reset();
+    background_reads = 1;
+    background_writes = 1;
+    fork
+      background_reader();
+      background_writer();
+    join_none
+    for (int k = 0; k < 6; k++) begin
+      random_gaps();
+      random_tile();
+      random_tile();
+      wait_cycles(50 + random_below(1500));
+      assert_core_reset();
+      wait_cycles(16);
+      random_tile();
+      release_core_reset();
+      check_core_release();
+      wait_cycles(random_below(200));
+    end
+    wait_idle();
+    background_writes = 0;
+    wait_cycles(600);
+    background_reads = 0;
+    wait_cycles(40);
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h0000_0F07);
+  endtask
+
+  // axi4-lite reset alone while the core streams
+  task automatic run_axil_reset();
+    int tiles;
+    tiles = 0;
+    background_reads = 1;
+    fork
+      background_reader();
+    join_none
+    for (int k = 0; k < 6; k++) begin
+      random_gaps();
+      random_tile();
+      random_tile();
+      tiles += 2;
+      wait_cycles(50 + random_below(600));
+      assert_axil_reset();
+      queue_read(ADDRESS_DENSE_COUNT);
+      wait_cycles(16);
+      release_axil_reset();
+      wait_cycles(20 + random_below(100));
+    end
+    wait_idle();
+    background_reads = 0;
+    wait_cycles(40);
+    check_final_counts(tiles, dense_edges.size());
+  endtask
+
+  // both resets, in either order and together, from a random traffic state
+  task automatic run_joint_reset();
+    background_reads = 1;
+    fork
+      background_reader();
+    join_none
+    for (int k = 0; k < 6; k++) begin
+      int gap;
+      random_gaps();
+      random_tile();
+      random_tile();
+      wait_cycles(50 + random_below(1200));
+      gap = 1 + random_below(4);
+      if (k % 3 == 0) begin
+        assert_core_reset();
+        wait_cycles(gap);
+        assert_axil_reset();
+      end else if (k % 3 == 1) begin
+        assert_axil_reset();
+        wait_cycles(gap);
+        assert_core_reset();
+      end else begin
+        assert_core_reset();
+        assert_axil_reset();
+      end
+      queue_read(ADDRESS_STATUS);
+      wait_cycles(20);
+      random_tile();
+      release_core_reset();
+      release_axil_reset();
+      check_core_release();
+      wait_cycles(random_below(100));
+    end
+    wait_idle();
+    background_reads = 0;
+    wait_cycles(40);
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h0000_0F07);
+  endtask
+
+  // each reset in each core cycle of a counter read; kind 0 is the core
+  // reset, 1 the axi4-lite reset, 2 both
+  task automatic run_reset_sweep();
+    set_gaps(0, 0, 0);
+    axil_gap = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        logic [31:0] data;
+        bit lost;
+        int edge_number;
+        int reset_edge;
+        int known;
+        int ticket;
+
+        // an open tile with its dense stream paused
+        uniform_points(30);
+        random_features();
+        uniform_dense(5 + random_below(5));
+        foreach (tile_dense[k])
+          dense_queue.push_back(tile_dense[k]);
+        tile_dense.delete();
+        queue_coordinates(0);
+        queue_features();
+        while (dense_queue.size() > 0 || dense_valid)
+          @(sampled);
+        wait_cycles(30);
+        known = count_between(dense_edges, counter_base(cycle + 1), cycle + 1);
+
+        // the read, and the reset a number of cycles after it is queued
+        wait_axil_edge();
+        ticket = read_requested;
+        queue_read(ADDRESS_DENSE_COUNT);
+        wait_cycles(offset);
+        reset_edge = cycle + 1;
+        if (kind != 1)
+          assert_core_reset();
+        if (kind != 0)
+          assert_axil_reset();
+
+        // minimum lengths, then the read if it is still waiting, and one more
+        wait_cycles(kind == 2 ? 20 : 16);
+        if (kind != 1)
+          release_core_reset();
+        if (kind != 0)
+          release_axil_reset();
+        while (read_finished <= ticket)
+          @(sampled);
+        data = read_data[ticket];
+        lost = read_lost[ticket];
+        edge_number = read_edge[ticket];
+        $display("reset kind %0d at offset %0d: read %s, address accepted at cycle %0d, reset from cycle %0d",
+                 kind, offset, lost ? "lost" : "completed", edge_number, reset_edge);
+        if (kind == 0 && lost)
+          fail("read lost in a core reset alone");
+        if (!lost && (kind == 1 || edge_number < reset_edge) && data != known)
+          fail($sformatf("counter read %0d, expected %0d", data, known));
+        if (!lost && kind != 1 && edge_number >= reset_edge && data != known && data != 0)
+          fail($sformatf("counter read %0d during the core reset, expected %0d or 0", data, known));
+        if (kind == 1) begin
+          expect_register(ADDRESS_DENSE_COUNT, known);
+          add_dense(1, 1, 1);
+          queue_dense();
+        end else begin
+          expect_register(ADDRESS_DENSE_COUNT, 0);
+        end
+        wait_idle();
+      end
+    end
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h0000_0F07);
+  endtask
+
+  // vectors written by the reference model
+  task automatic run_vectors();
+    string cases;
+    string name;
+    int start;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "small";
+    set_gaps(15, 15, 15);
+    start = 0;
+    for (int k = 0; k <= cases.len(); k++) begin
+      if (k == cases.len() || cases[k] == ",") begin
+        name = cases.substr(start, k - 1);
+        start = k + 1;
+        run_case(name);
+      end
+    end
+  endtask
+
+  // a word left at its marker means that the file was missing or short
+  task automatic run_case(input string name);
+    string folder;
+    logic [136:0] marker;
+    marker = 137'({5{32'hDEAD_BEEF}});
+    folder = {"tests/cases/", name, "/"};
+    vector_sizes[0] = 32'hFFFF_FFFF;
+    vector_sizes[1] = 32'hFFFF_FFFF;
+    vector_sizes[2] = 32'hFFFF_FFFF;
+    $readmemh({folder, "sizes.hex"}, vector_sizes);
+    if (vector_sizes[0] == 32'hFFFF_FFFF || vector_sizes[1] == 32'hFFFF_FFFF || vector_sizes[2] == 32'hFFFF_FFFF) begin
+      fail({"cannot read ", folder, "sizes.hex"});
+      return;
+    end
+    if (vector_sizes[0] == 0 || vector_sizes[0] > VECTOR_LOAD_DEPTH || vector_sizes[1] == 0
+        || vector_sizes[1] > VECTOR_DENSE_DEPTH || vector_sizes[2] != 4 * vector_sizes[1]) begin
+      fail($sformatf("%ssizes.hex holds unusable counts %0d %0d %0d", folder, vector_sizes[0], vector_sizes[1], vector_sizes[2]));
+      return;
+    end
+    vector_load[vector_sizes[0] - 1] = marker[129:0];
+    vector_dense[vector_sizes[1] - 1] = marker[32:0];
+    vector_result[vector_sizes[2] - 1] = marker;
+    $readmemh({folder, "load.hex"}, vector_load);
+    $readmemh({folder, "dense.hex"}, vector_dense);
+    $readmemh({folder, "result.hex"}, vector_result);
+    if (vector_load[vector_sizes[0] - 1] == marker[129:0] || vector_dense[vector_sizes[1] - 1] == marker[32:0]
+        || vector_result[vector_sizes[2] - 1] == marker) begin
+      fail({"cannot read every vector of ", folder});
+      return;
+    end
+    $display("case %s: %0d load beats, %0d dense points, %0d result beats", name, vector_sizes[0], vector_sizes[1], vector_sizes[2]);
+    vector_result_count = vector_sizes[2];
+    vector_result_index = 0;
+    vectors_active = 1;
+    for (int k = 0; k < vector_sizes[0]; k++)
+      load_queue.push_back(vector_load[k]);
+    for (int k = 0; k < vector_sizes[1]; k++)
+      dense_queue.push_back(vector_dense[k]);
+    wait_idle();
+    vectors_active = 0;
+    if (vector_result_index != vector_result_count)
+      fail($sformatf("%0d of %0d result beats of case %s seen", vector_result_index, vector_result_count, name));
+  endtask
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("%0d cycles, %0d tiles, %0d dense points, %0d result beats, %0d register reads, %0d register writes",
+             cycle, tile_number, dense_edges.size(), result_beats, read_finished, write_finished);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  initial begin
+    model = new();
+    errors = 0;
+    finished = 0;
+    monitoring = 0;
+    axil_monitoring = 0;
+    cycle = 0;
+    clk = 0;
+    rst_n = 1;
+    axil_rst_n = 1;
+    rst_n_drive = 1;
+    axil_rst_n_drive = 1;
+    load_valid = 0;
+    load_beat = '0;
+    dense_valid = 0;
+    dense_beat = '0;
+    result_ready = 0;
+    axil_awvalid = 0;
+    axil_awaddr = '0;
+    axil_wvalid = 0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_bready = 0;
+    axil_arvalid = 0;
+    axil_araddr = '0;
+    axil_rready = 0;
+    s_load_tvalid = 0;
+    s_load_tdata = '0;
+    s_load_tuser = 0;
+    s_load_tlast = 0;
+    s_dense_tvalid = 0;
+    s_dense_tdata = '0;
+    s_dense_tlast = 0;
+    m_result_tready = 0;
+    s_axil_awvalid = 0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 0;
+    s_axil_arvalid = 0;
+    s_axil_araddr = '0;
+    s_axil_rready = 0;
+    load_gap = 0;
+    dense_gap = 0;
+    result_gap = 0;
+    result_stall_percent = 0;
+    result_stall_length = 1;
+    result_stall_left = 0;
+    axil_gap = 20;
+    expected_group = 0;
+    result_waiting = 0;
+    result_waiting_beat = '0;
+    constant_field = 0;
+    result_beats = 0;
+    tile_number = 0;
+    tile_dense_closed = 0;
+    tile_first_coordinate_edge = -1;
+    tile_coordinates_edge = -1;
+    tile_features_edge = -1;
+    tile_dense_ready_edge = -1;
+    tile_first_dense_edge = -1;
+    tile_last_dense_edge = -1;
+    tile_last_result_edge = -1;
+    previous_last_result_edge = -1;
+    previous_features_edge = -1;
+    dense_phase_count = '{0, 0};
+    result_phase_count = '{0, 0};
+    core_in_reset = 0;
+    core_reset_edge = -1000;
+    core_release_edge = -1000;
+    core_release_watch = 0;
+    axil_in_reset = 0;
+    axil_release_edge = -1000;
+    axil_edges_since_release = 1000;
+    axil_release_watch = 0;
+    joint_reset_edge = -1000;
+    phase_checking = 0;
+    phase_glitch_seen = 0;
+    previous_phase = 0;
+    registers_checked = 0;
+    last_progress_edge = 0;
+    write_requested = 0;
+    write_finished = 0;
+    write_phase = 0;
+    write_current = '0;
+    write_address_edge = -1;
+    write_data_edge = -1;
+    write_response_due = -1;
+    read_requested = 0;
+    read_finished = 0;
+    read_phase = 0;
+    read_address = '0;
+    read_address_edge = -1;
+    read_response_due = -1;
+    background_reads = 0;
+    background_writes = 0;
+    vectors_active = 0;
+    vector_result_count = 0;
+    vector_result_index = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.937;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    if (random_state == 0)
+      random_state = 1;
+    cycle_limit = 400000;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      run_clock();
+    join_none
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "limits": run_limits();
+      "malformed": run_malformed();
+      "backpressure": run_backpressure();
+      "overlap": run_overlap();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "axil_reset": run_axil_reset();
+      "joint_reset": run_joint_reset();
+      "reset_sweep": run_reset_sweep();
+      "vectors": run_vectors();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
