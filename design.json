@@ -1,22 +1,24 @@
 {
   "top": "fpi_top",
   "files": [
-    "rtl/fpi_clock_gate.sv",
     "rtl/fpi_clock_divider.sv",
+    "rtl/fpi_clock_gate.sv",
     "rtl/fpi_clock_mux.sv",
+    "rtl/fpi_ram_256x128.sv",
+    "rtl/fpi_ram_256x34.sv",
+    "rtl/fpi_ram_64x21.sv",
     "rtl/fpi_reset_sync.sv",
     "rtl/fpi_sync_bit.sv",
-    "rtl/fpi_ram_64x21.sv",
-    "rtl/fpi_ram_256x34.sv",
-    "rtl/fpi_ram_256x128.sv",
     "rtl/fpi_search_top3.sv",
     "rtl/fpi_search_best.sv",
     "rtl/fpi_search_delay.sv",
+    "rtl/fpi_search_divide_step.sv",
     "rtl/fpi_search_lane.sv",
     "rtl/fpi_search_loader.sv",
     "rtl/fpi_search_merge.sv",
     "rtl/fpi_search_neighbourhood.sv",
     "rtl/fpi_search_output.sv",
+    "rtl/fpi_search_product.sv",
     "rtl/fpi_search_scan.sv",
     "rtl/fpi_search_weight.sv",
     "rtl/fpi_search.sv",
@@ -26,9 +28,9 @@
     "rtl/fpi_slice_products.sv",
     "rtl/fpi_slice_write_queue.sv",
     "rtl/fpi_slice.sv",
-    "rtl/fpi_top_skid.sv",
     "rtl/fpi_top_accumulate.sv",
     "rtl/fpi_top_clocking.sv",
+    "rtl/fpi_top_skid.sv",
     "rtl/fpi_top_dense.sv",
     "rtl/fpi_top_gather.sv",
     "rtl/fpi_top_load.sv",

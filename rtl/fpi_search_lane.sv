@@ -51,10 +51,21 @@ module fpi_search_lane (
 
   // axis differences
   function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
-    if (a >= b)
-      return a - b;
-    else
-      return b - a;
+    logic [8:0] forward;
+    logic [7:0] backward;
+    forward = {1'b0, a} - {1'b0, b};
+    backward = b - a;
+    return forward[8] ? backward : forward[7:0];
+  endfunction
+
+  // square from the symmetric partial products: row i holds x_i (1 + sum of
+  // x_j 2^(j-i+1) over j > i), shifted by 2i
+  function automatic logic [15:0] square(input logic [7:0] x);
+    logic [15:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++)
+      total = total + ({16{x[i]}} & ((16'(x >> (i + 1)) << (2 * i + 2)) | (16'd1 << (2 * i))));
+    return total;
   endfunction
 
   logic       difference_clock;
@@ -92,9 +103,9 @@ module fpi_search_lane (
   );
 
   always_ff @(posedge square_clock) begin
-    square_x <= difference_x * difference_x;
-    square_y <= difference_y * difference_y;
-    square_z <= difference_z * difference_z;
+    square_x <= square(difference_x);
+    square_y <= square(difference_y);
+    square_z <= square(difference_z);
     square_index <= difference_index;
   end
 

@@ -17,86 +17,90 @@ module fpi_search_weight (
 
   localparam int SIDE = 44;
 
+  logic operand_valid;
   logic part_valid;
   logic product_valid;
   logic sum_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      operand_valid <= 1'b0;
       part_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      part_valid <= record_valid;
+      operand_valid <= record_valid;
+      part_valid <= operand_valid;
       product_valid <= part_valid;
       sum_valid <= product_valid;
     end
   end
 
-  // partial products of nine by nine bits
-  // product 0 is d1 d2, product 1 is d0 d2 and product 2 is d0 d1, counting
-  // the candidates from the nearest
+  // operands
+  // The sum of products is 0 exactly when d0 and d1 are both 0, for two
+  // candidates and for three. Product 0 is d1 d2, product 1 is d0 d2 and product 2 is d0 d1, counting
+  // the candidates from the nearest. An empty candidate enters as distance 1
+  // (it carries 0 from the merge), and product 2 is forced to 0 unless all
+  // three exist. With two candidates the sum is then d0 + d1 and the first
+  // quotient is the two-candidate weight.
+  logic             operand_clock;
+  logic [3:0][17:0] operand;
+  logic [SIDE-1:0]  operand_side;
+
+  fpi_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (record_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    operand[0] <= {record_distance[0][17:1], record_distance[0][0] || !record_candidate[0]};
+    operand[1] <= {record_distance[1][17:1], record_distance[1][0] || !record_candidate[1]};
+    operand[2] <= {record_distance[2][17:1], record_distance[2][0] || !record_candidate[2]};
+    operand[3] <= record_distance[1] & {18{record_candidate[2]}};
+    operand_side <= {record_distance[2] == 18'd0, record_distance[1:0] == '0, record_point, record_index, record_candidate};
+  end
+
+  // products
   logic [2:0][17:0] factor_a;
   logic [2:0][17:0] factor_b;
+  logic [2:0][35:0] product;
 
-  assign factor_a[0] = record_distance[1];
-  assign factor_b[0] = record_distance[2];
-  assign factor_a[1] = record_distance[0];
-  assign factor_b[1] = record_distance[2];
-  assign factor_a[2] = record_distance[0];
-  assign factor_b[2] = record_distance[1];
+  assign factor_a[0] = operand[1];
+  assign factor_b[0] = operand[2];
+  assign factor_a[1] = operand[0];
+  assign factor_b[1] = operand[2];
+  assign factor_a[2] = operand[0];
+  assign factor_b[2] = operand[3];
 
-  logic                  part_clock;
-  logic [2:0][3:0][17:0] part;
-  logic [1:0][17:0]      part_distance;
-  logic                  part_far_zero;
-  logic [2:0]            part_candidate;
-  logic [2:0][9:0]       part_index;
-  logic [8:0]            part_point;
+  for (genvar k = 0; k < 3; k++) begin : multiply
+    fpi_search_product u_product (
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .part_enable (operand_valid),
+      .sum_enable  (part_valid),
+      .factor_a    (factor_a[k]),
+      .factor_b    (factor_b[k]),
+      .product     (product[k])
+    );
+  end
+
+  // side data beside the products
+  logic            part_clock;
+  logic [SIDE-1:0] part_side;
+  logic            product_clock;
+  logic [SIDE-1:0] product_side;
 
   fpi_clock_gate u_part_gate (
     .clk         (clk),
-    .enable      (record_valid),
+    .enable      (operand_valid),
     .test_enable (scan_en),
     .gated_clk   (part_clock)
   );
 
-  for (genvar k = 0; k < 3; k++) begin : part_product
-    logic [8:0]  low_a;
-    logic [8:0]  high_a;
-    logic [8:0]  low_b;
-    logic [8:0]  high_b;
-    logic [3:0][17:0] value;
-
-    assign low_a = factor_a[k][8:0];
-    assign high_a = factor_a[k][17:9];
-    assign low_b = factor_b[k][8:0];
-    assign high_b = factor_b[k][17:9];
-
-    always_ff @(posedge part_clock) begin
-      value[0] <= low_a * low_b;
-      value[1] <= low_a * high_b;
-      value[2] <= high_a * low_b;
-      value[3] <= high_a * high_b;
-    end
-
-    assign part[k] = value;
-  end
-
-  always_ff @(posedge part_clock) begin
-    part_distance <= record_distance[1:0];
-    part_far_zero <= record_distance[2] == 18'd0;
-    part_candidate <= record_candidate;
-    part_index <= record_index;
-    part_point <= record_point;
-  end
-
-  // full products
-  // With two candidates the products become d1, d0 and 0, so that the sum is
-  // d0 + d1 and the first quotient is the two-candidate weight.
-  logic             product_clock;
-  logic [2:0][35:0] product;
-  logic [SIDE-2:0]  product_side;
+  always_ff @(posedge part_clock)
+    part_side <= operand_side;
 
   fpi_clock_gate u_product_gate (
     .clk         (clk),
@@ -105,25 +109,8 @@ module fpi_search_weight (
     .gated_clk   (product_clock)
   );
 
-  logic [2:0][35:0] full_product;
-  logic [2:0][35:0] pair_product;
-
-  assign pair_product[0] = {18'd0, part_distance[1]};
-  assign pair_product[1] = {18'd0, part_distance[0]};
-  assign pair_product[2] = '0;
-
-  for (genvar k = 0; k < 3; k++) begin : full
-    logic [3:0][17:0] terms;
-
-    // the low and the high partial products do not overlap
-    assign terms = part[k];
-    assign full_product[k] = {terms[3], terms[0]} + {9'd0, terms[1], 9'd0} + {9'd0, terms[2], 9'd0};
-  end
-
-  always_ff @(posedge product_clock) begin
-    product <= part_candidate[2] ? full_product : pair_product;
-    product_side <= {part_far_zero, part_point, part_index, part_candidate};
-  end
+  always_ff @(posedge product_clock)
+    product_side <= part_side;
 
   // sum of products
   logic            sum_clock;
@@ -143,7 +130,7 @@ module fpi_search_weight (
     sum <= {1'b0, product[0]} + {1'b0, product[1]} + {1'b0, product[2]};
     numerator_a <= {1'b0, product[0]};
     numerator_b <= {1'b0, product[1]};
-    sum_side <= {product_side[42], product == '0, product_side[41:0]};
+    sum_side <= product_side;
   end
 
   // restoring division, one quotient bit per stage
@@ -178,21 +165,11 @@ module fpi_search_weight (
 
     logic            valid;
     logic            stage_clock;
-    logic [37:0]     trial_a;
-    logic [37:0]     trial_b;
     logic            fits_a;
     logic            fits_b;
     logic [8:0]      quotient_a;
     logic [8:0]      quotient_b;
     logic [SIDE-1:0] side;
-
-    if (s == 0) begin : unshifted
-      assign trial_a = {1'b0, remainder_a_in};
-      assign trial_b = {1'b0, remainder_b_in};
-    end else begin : shifted
-      assign trial_a = {remainder_a_in, 1'b0};
-      assign trial_b = {remainder_b_in, 1'b0};
-    end
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -215,26 +192,38 @@ module fpi_search_weight (
     end
 
     if (s < 8) begin : carry
-      logic [37:0] difference_a;
-      logic [37:0] difference_b;
       logic [36:0] divisor;
       logic [36:0] remainder_a;
       logic [36:0] remainder_b;
+      logic [36:0] next_a;
+      logic [36:0] next_b;
 
-      // the divisor is below 2^37, so a trial with bit 37 set always fits
-      assign difference_a = {1'b0, trial_a[36:0]} - {1'b0, divisor_in};
-      assign difference_b = {1'b0, trial_b[36:0]} - {1'b0, divisor_in};
-      assign fits_a = trial_a[37] || !difference_a[37];
-      assign fits_b = trial_b[37] || !difference_b[37];
+      fpi_search_divide_step #(
+        .SHIFT (s != 0)
+      ) u_step_a (
+        .remainder      (remainder_a_in),
+        .divisor        (divisor_in),
+        .fits           (fits_a),
+        .next_remainder (next_a)
+      );
+
+      fpi_search_divide_step #(
+        .SHIFT (s != 0)
+      ) u_step_b (
+        .remainder      (remainder_b_in),
+        .divisor        (divisor_in),
+        .fits           (fits_b),
+        .next_remainder (next_b)
+      );
 
       always_ff @(posedge stage_clock) begin
         divisor <= divisor_in;
-        remainder_a <= fits_a ? difference_a[36:0] : trial_a[36:0];
-        remainder_b <= fits_b ? difference_b[36:0] : trial_b[36:0];
+        remainder_a <= next_a;
+        remainder_b <= next_b;
       end
     end else begin : compare
-      assign fits_a = trial_a >= {1'b0, divisor_in};
-      assign fits_b = trial_b >= {1'b0, divisor_in};
+      assign fits_a = {remainder_a_in, 1'b0} >= {1'b0, divisor_in};
+      assign fits_b = {remainder_b_in, 1'b0} >= {1'b0, divisor_in};
     end
   end
 

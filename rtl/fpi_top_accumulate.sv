@@ -15,7 +15,7 @@ module fpi_top_accumulate #(
 
   localparam int BANK_SLOTS = SLOTS / 4;
 
-  // A slot starts from 128 in every channel instead of 0, so that the sum of
+  // a slot starts from 128 in every channel instead of 0, so that the sum of
   // a complete slot is already rounded and its upper byte is the result.
   localparam logic [255:0] ROUNDING = {16{16'h0080}};
 

@@ -42,7 +42,7 @@ module fpi_top_clocking (
     partition_reset_n <= core_reset_n;
   end
 
-  // partitions take two more edges: their port register, then their own registers
+  // partitions leave reset two edges later, through their port register and then their own registers
   always_ff @(posedge clk) begin
     if (!core_reset_n)
       running_delay <= 3'd0;
@@ -101,7 +101,7 @@ module fpi_top_clocking (
 
   assign axil_run_next = axil_stage_n;
 
-  // The divider has no reset, so the core keeps its own copy of the divider
+  // the divider has no reset, so the core keeps its own copy of the divider
   // state and corrects it from a flop that toggles on every axil_clk edge.
   // axil_phase is then right even after a power-up that missed the clear.
   always_ff @(posedge axil_clk) begin

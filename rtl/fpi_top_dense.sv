@@ -57,7 +57,7 @@ module fpi_top_dense (
   assign dense_y = head[15:8];
   assign dense_x = head[7:0];
 
-  // The search holds dense_ready low until it has written the coordinate
+  // the search holds dense_ready low until it has written the coordinate
   // section, so its first rise after the section marks the tile as open.
   always_comb begin
     open_next = dense_open;

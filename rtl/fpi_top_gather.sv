@@ -48,7 +48,7 @@ module fpi_top_gather #(
   localparam int QUEUE_COUNT_WIDTH = $clog2(NEIGHBOUR_DEPTH + 1);
   localparam int RECORD = 66;
   localparam int TAG_WIDTH = SLOT_WIDTH + 4 + ENTRY_WIDTH;
-  // Six outstanding gathers per slice is exactly the uncontended round trip
+  // six outstanding gathers per slice is exactly the uncontended round trip
   // from the request buffer to the end of the return cycle. With no more than
   // that in flight a slice never queues gathers of its own once writes stop,
   // so returns fall back into the group rotation and stop colliding.
@@ -68,7 +68,7 @@ module fpi_top_gather #(
   logic [RECORD-1:0] queue_head;
   logic [11:0] enter_pending;
 
-  // window, one bit per entry e, neighbour k and group g
+  // window, gather state at bit 12e + 4k + g for entry e, neighbour k, group g
   logic [POINTS-1:0] entry_valid;
   logic [POINTS-1:0] head_entry;
   logic [POINTS-1:0] tail_entry;
@@ -295,6 +295,7 @@ module fpi_top_gather #(
     logic request_taken;
     logic [CREDITS*TAG_WIDTH-1:0] tags;
     logic [CREDIT_WIDTH-1:0] read_pointer;
+    logic [CREDIT_WIDTH-1:0] read_next;
     logic [CREDIT_WIDTH-1:0] write_pointer;
     logic [OUTSTANDING_WIDTH-1:0] count;
 
@@ -339,8 +340,18 @@ module fpi_top_gather #(
       assign tags[TAG_WIDTH*i +: TAG_WIDTH] = tag;
     end
 
-    assign ret_tag[TAG_WIDTH*s +: TAG_WIDTH] = tags[TAG_WIDTH*read_pointer +: TAG_WIDTH];
     assign outstanding[OUTSTANDING_WIDTH*s +: OUTSTANDING_WIDTH] = count;
+
+    // the oldest tag is kept in its own register, so that the return cycle
+    // starts from a flop rather than from the tag memory read.
+    assign read_next = !ret_seen[s] ? read_pointer : (int'(read_pointer) == CREDITS - 1) ? '0 : read_pointer + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (issue[s] && (write_pointer == read_next))
+        ret_tag[TAG_WIDTH*s +: TAG_WIDTH] <= issue_tag[TAG_WIDTH*s +: TAG_WIDTH];
+      else
+        ret_tag[TAG_WIDTH*s +: TAG_WIDTH] <= tags[TAG_WIDTH*read_next +: TAG_WIDTH];
+    end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -351,15 +362,14 @@ module fpi_top_gather #(
       end else begin
         if (issue[s])
           write_pointer <= (int'(write_pointer) == CREDITS - 1) ? '0 : write_pointer + 1'b1;
-        if (ret_seen[s])
-          read_pointer <= (int'(read_pointer) == CREDITS - 1) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_next;
         count <= count + OUTSTANDING_WIDTH'(issue[s]) - OUTSTANDING_WIDTH'(ret_seen[s]);
         ret_seen[s] <= ret_valid[s] && running;
       end
     end
   end
 
-  // One lane per bank adds one return a cycle. A second return for the same
+  // one lane per bank adds one return a cycle. A second return for the same
   // bank is dropped and its gather is issued again, which only happens when
   // a write has delayed a gather inside a slice.
   always_comb begin
@@ -486,9 +496,9 @@ module fpi_top_gather #(
 
   // bank pointers, slots are handed out and freed in point order
   for (genvar g = 0; g < 4; g++) begin : g_bank
-    logic [SLOT_WIDTH-1:0] alloc_next;
-    logic [SLOT_WIDTH-1:0] free_next;
-    logic [USED_WIDTH-1:0] count;
+    logic [SLOT_WIDTH-1:0] alloc_slot;
+    logic [SLOT_WIDTH-1:0] free_slot;
+    logic [USED_WIDTH-1:0] occupied;
     logic [BANK_SLOTS-1:0] partial;
     logic release_slot;
 
@@ -496,18 +506,18 @@ module fpi_top_gather #(
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        alloc_next <= '0;
-        free_next <= '0;
-        count <= '0;
+        alloc_slot <= '0;
+        free_slot <= '0;
+        occupied <= '0;
         partial <= '0;
       end else begin
         if (alloc[g]) begin
-          alloc_next <= (int'(alloc_next) == BANK_SLOTS - 1) ? '0 : alloc_next + 1'b1;
-          partial[alloc_next] <= 1'b0;
+          alloc_slot <= (int'(alloc_slot) == BANK_SLOTS - 1) ? '0 : alloc_slot + 1'b1;
+          partial[alloc_slot] <= 1'b0;
         end
         if (release_slot)
-          free_next <= (int'(free_next) == BANK_SLOTS - 1) ? '0 : free_next + 1'b1;
-        count <= count + USED_WIDTH'(alloc[g]) - USED_WIDTH'(release_slot);
+          free_slot <= (int'(free_slot) == BANK_SLOTS - 1) ? '0 : free_slot + 1'b1;
+        occupied <= occupied + USED_WIDTH'(alloc[g]) - USED_WIDTH'(release_slot);
         for (int j = 0; j < BANK_SLOTS; j++) begin
           if (lane_slot[BANK_SLOTS*g + j])
             partial[j] <= 1'b1;
@@ -515,12 +525,12 @@ module fpi_top_gather #(
       end
     end
 
-    assign alloc_pointer[SLOT_WIDTH*g +: SLOT_WIDTH] = alloc_next;
-    assign used[USED_WIDTH*g +: USED_WIDTH] = count;
+    assign alloc_pointer[SLOT_WIDTH*g +: SLOT_WIDTH] = alloc_slot;
+    assign used[USED_WIDTH*g +: USED_WIDTH] = occupied;
 
     for (genvar j = 0; j < BANK_SLOTS; j++) begin : g_slot
       assign slot_partial[BANK_SLOTS*g + j] = partial[j];
-      assign output_select[BANK_SLOTS*g + j] = (out_group == 2'(g)) && (int'(free_next) == j) && partial[j];
+      assign output_select[BANK_SLOTS*g + j] = (out_group == 2'(g)) && (int'(free_slot) == j) && partial[j];
     end
   end
 

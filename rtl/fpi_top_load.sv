@@ -200,7 +200,7 @@ module fpi_top_load (
     length_error = 1'b0;
 
     if (head_valid && !feature) begin
-      // The last word seen is held back until the next one shows up or the
+      // the last word seen is held back until the next one shows up or the
       // section ends, so that it can carry coord_last.
       if (remaining != 4'd0) begin
         if (!(pending_valid && point_room) || coord_free) begin

@@ -58,6 +58,7 @@ module fpi_top_registers #(
   logic [3:0] error_event;
   logic [3:0] sticky;
   logic [31:0] status;
+  logic [5:0] read_word;
   logic [31:0] read_value;
 
   assign s_axil_awready = write_ready && ports_enable;
@@ -114,19 +115,16 @@ module fpi_top_registers #(
 
   assign status = {20'd0, sticky, 5'd0, !core_running, dense_open, tile_active};
 
-  always_comb begin
-    case (s_axil_araddr[7:2])
-      6'h00: read_value = IDENTITY;
-      6'h02: read_value = status;
-      6'h03: read_value = counter[31:0];
-      6'h04: read_value = counter[63:32];
-      6'h05: read_value = counter[95:64];
-      6'h06: read_value = counter[127:96];
-      default: read_value = 32'd0;
-    endcase
-  end
+  assign read_word = s_axil_araddr[7:2];
+  assign read_value = (read_word == 6'h00) ? IDENTITY
+                    : (read_word == 6'h02) ? status
+                    : (read_word == 6'h03) ? counter[31:0]
+                    : (read_word == 6'h04) ? counter[63:32]
+                    : (read_word == 6'h05) ? counter[95:64]
+                    : (read_word == 6'h06) ? counter[127:96]
+                    : 32'd0;
 
-  // Strobes from axil_clk registers last two core cycles, so the core takes
+  // strobes from axil_clk registers last two core cycles, so the core takes
   // them only in the cycle that ends on an axil_clk edge.
   assign clear_counters = clear_strobe && axil_phase;
   assign status_clear = status_strobe & {4{axil_phase}};

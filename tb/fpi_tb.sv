@@ -176,12 +176,10 @@ module fpi_tb;
   // tile timeline, edges of the current tile
   int tile_number;
   bit tile_dense_closed;
-  int tile_first_coordinate_edge;
   int tile_coordinates_edge;
   int tile_features_edge;
   int tile_dense_ready_edge;
   int tile_first_dense_edge;
-  int tile_last_dense_edge;
   int tile_last_result_edge;
   int previous_last_result_edge;
   int previous_features_edge;
@@ -212,7 +210,6 @@ module fpi_tb;
   int core_release_edge;
   bit core_release_watch;
   bit axil_in_reset;
-  int axil_release_edge;
   int axil_edges_since_release;
   bit axil_release_watch;
   int joint_reset_edge;
@@ -256,6 +253,7 @@ module fpi_tb;
   // file vectors
   bit vectors_active;
   logic [31:0] vector_sizes [0:2];
+  logic [31:0] vector_status [0:63];
   logic [129:0] vector_load [0:VECTOR_LOAD_DEPTH - 1];
   logic [32:0] vector_dense [0:VECTOR_DENSE_DEPTH - 1];
   logic [136:0] vector_result [0:VECTOR_RESULT_DEPTH - 1];
@@ -407,7 +405,7 @@ module fpi_tb;
     if (cycle - last_progress_edge > 20000) begin
       fail($sformatf("no progress for 20000 cycles (load %0d, dense %0d, results %0d, write %0d, read %0d)",
                      load_queue.size(), dense_queue.size(), expected_points.size(), write_phase, read_phase));
-      last_progress_edge = cycle;
+      finish_run();
     end
     if (cycle > cycle_limit) begin
       fail("watchdog: cycle limit reached");
@@ -458,12 +456,10 @@ module fpi_tb;
   function automatic void start_tile();
     tile_number++;
     tile_dense_closed = 0;
-    tile_first_coordinate_edge = cycle;
     tile_coordinates_edge = -1;
     tile_features_edge = -1;
     tile_dense_ready_edge = -1;
     tile_first_dense_edge = -1;
-    tile_last_dense_edge = -1;
     tile_last_result_edge = -1;
     history_start.push_back(cycle);
     history_coordinates.push_back(-1);
@@ -505,7 +501,6 @@ module fpi_tb;
       tile_first_dense_edge = cycle;
     if (s_dense_tlast) begin
       tile_dense_closed = 1;
-      tile_last_dense_edge = cycle;
       history_last_dense[history_last_dense.size() - 1] = cycle;
     end
   endfunction
@@ -855,7 +850,7 @@ module fpi_tb;
     return end_edge > begin_edge ? end_edge - begin_edge : 0;
   endfunction
 
-  // expected register values; bits outside the mask are not known at that edge
+  // expected register values, with a mask of the bits known at that edge
   function automatic void check_read(input logic [7:0] address, input logic [31:0] value, input int edge_number);
     logic [31:0] expected;
     logic [31:0] mask;
@@ -934,8 +929,6 @@ module fpi_tb;
   endfunction
 
   function automatic void expected_status(input int edge_number, output logic [31:0] expected, output logic [31:0] mask);
-    bit active_known;
-    bit open_known;
     expected = '0;
     mask = '1;
 
@@ -1007,7 +1000,7 @@ module fpi_tb;
     end
   endfunction
 
-  // resets; every change is made at the edge seen and driven at the next falling edge
+  // resets, changed at the edge seen and driven at the next falling edge
   task automatic assert_core_reset();
     rst_n_drive = 0;
     core_in_reset = 1;
@@ -1069,7 +1062,6 @@ module fpi_tb;
   task automatic release_axil_reset();
     axil_rst_n_drive = 1;
     axil_in_reset = 0;
-    axil_release_edge = cycle;
     axil_edges_since_release = 0;
     axil_release_watch = read_phase == 1;
   endtask
@@ -1172,6 +1164,19 @@ module fpi_tb;
     end
     group_by_cell();
   endtask
+
+  function automatic bit parity_overflows();
+    int count [0:7];
+    for (int p = 0; p < 8; p++)
+      count[p] = 0;
+    foreach (tile_points[k])
+      count[cell_parity(point_cell(tile_points[k]))]++;
+    for (int p = 0; p < 8; p++) begin
+      if (count[p] > 256)
+        return 1;
+    end
+    return 0;
+  endfunction
 
   task automatic random_features();
     tile_features.delete();
@@ -1285,7 +1290,7 @@ module fpi_tb;
     expect_register(ADDRESS_STATUS, {20'h0, bits, 8'h00}, 32'h0000_0F00);
   endtask
 
-  // background register traffic; the generic read check judges every value
+  // background register traffic, judged by the generic read check
   task automatic background_reader();
     logic [7:0] addresses [0:9];
     addresses = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_TILE_COUNT, ADDRESS_DENSE_COUNT,
@@ -1352,17 +1357,22 @@ module fpi_tb;
       uniform_points(count);
     else
       clustered_points(count, 1 + random_below(6), 4 + random_below(40));
+    if (parity_overflows())
+      uniform_points(count);
     random_features();
-    if (random_percent(50))
+    choice = random_below(3);
+    if (choice == 0)
       uniform_dense(1 + random_below(40));
-    else
+    else if (choice == 1)
       near_dense(1 + random_below(40), random_below(12));
+    else
+      near_dense(1 + random_below(40), random_below(3));
     queue_tile(random_below(30));
   endtask
 
   task automatic run_random();
     int tiles;
-    tiles = 12;
+    tiles = 16;
     background_reads = 1;
     fork
       background_reader();
@@ -1743,7 +1753,7 @@ module fpi_tb;
     group_by_cell();
     tile_points = {corner_points, tile_points};
     random_features();
-    for (int k = 0; k < 12; k++)
+    for (int k = 0; k < 150; k++)
       add_dense(random_below(40), random_below(40), random_below(40));
     first_tile = tile_number + 1;
     queue_tile(0);
@@ -1952,8 +1962,7 @@ module fpi_tb;
     expect_register(ADDRESS_STATUS, 32'h0, 32'h0000_0F07);
   endtask
 
-  // each reset in each core cycle of a counter read; kind 0 is the core
-  // reset, 1 the axi4-lite reset, 2 both
+  // each reset in each core cycle of a counter read (kind 0 core, 1 axi4-lite, 2 both)
   task automatic run_reset_sweep();
     set_gaps(0, 0, 0);
     axil_gap = 0;
@@ -2045,6 +2054,7 @@ module fpi_tb;
   task automatic run_case(input string name);
     string folder;
     logic [136:0] marker;
+    logic [31:0] sticky;
     marker = 137'({5{32'hDEAD_BEEF}});
     folder = {"tests/cases/", name, "/"};
     vector_sizes[0] = 32'hFFFF_FFFF;
@@ -2083,6 +2093,20 @@ module fpi_tb;
     vectors_active = 0;
     if (vector_result_index != vector_result_count)
       fail($sformatf("%0d of %0d result beats of case %s seen", vector_result_index, vector_result_count, name));
+
+    // sticky bits that the model's tiles set
+    for (int k = 0; k < 64; k++)
+      vector_status[k] = 32'hFFFF_FFFF;
+    $readmemh({folder, "status.hex"}, vector_status);
+    if (vector_status[0] == 32'hFFFF_FFFF) begin
+      fail({"cannot read ", folder, "status.hex"});
+      return;
+    end
+    sticky = '0;
+    for (int k = 0; k < 64 && vector_status[k] != 32'hFFFF_FFFF; k++)
+      sticky |= vector_status[k];
+    expect_sticky(sticky[11:8]);
+    axil_write(ADDRESS_STATUS, 32'h0000_0F00);
   endtask
 
   function automatic void finish_run();
@@ -2155,12 +2179,10 @@ module fpi_tb;
     result_beats = 0;
     tile_number = 0;
     tile_dense_closed = 0;
-    tile_first_coordinate_edge = -1;
     tile_coordinates_edge = -1;
     tile_features_edge = -1;
     tile_dense_ready_edge = -1;
     tile_first_dense_edge = -1;
-    tile_last_dense_edge = -1;
     tile_last_result_edge = -1;
     previous_last_result_edge = -1;
     previous_features_edge = -1;
@@ -2171,7 +2193,6 @@ module fpi_tb;
     core_release_edge = -1000;
     core_release_watch = 0;
     axil_in_reset = 0;
-    axil_release_edge = -1000;
     axil_edges_since_release = 1000;
     axil_release_watch = 0;
     joint_reset_edge = -1000;
@@ -2208,7 +2229,7 @@ module fpi_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     if (random_state == 0)
       random_state = 1;
-    cycle_limit = 400000;
+    cycle_limit = 100000;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     fork

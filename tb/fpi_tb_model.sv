@@ -23,14 +23,14 @@ package fpi_tb_model;
   } neighbour_record;
 
   function automatic int lower_cell(input int coordinate);
-    int grid_cell;
-    grid_cell = coordinate - 16;
-    if (grid_cell < 0)
-      grid_cell = 0;
-    grid_cell = grid_cell >> 5;
-    if (grid_cell > 6)
-      grid_cell = 6;
-    return grid_cell;
+    int lower;
+    lower = coordinate - 16;
+    if (lower < 0)
+      lower = 0;
+    lower = lower >> 5;
+    if (lower > 6)
+      lower = 6;
+    return lower;
   endfunction
 
   function automatic int cell_number(input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
@@ -115,7 +115,6 @@ package fpi_tb_model;
     bit [7:0] point_x [0:1023];
     bit [7:0] point_y [0:1023];
     bit [7:0] point_z [0:1023];
-    bit point_kept [0:1023];
     bit cell_seen [0:511];
     int cell_start [0:7][0:63];
     int cell_count [0:7][0:63];
@@ -145,7 +144,6 @@ package fpi_tb_model;
         point_x[i] = 0;
         point_y[i] = 0;
         point_z[i] = 0;
-        point_kept[i] = 0;
         for (int g = 0; g < 4; g++)
           feature_fresh[i][g] = 0;
       end
@@ -208,7 +206,6 @@ package fpi_tb_model;
           bank_point[parity][bank_count[parity]] = index;
           bank_count[parity]++;
           cell_count[parity][address]++;
-          point_kept[index] = 1;
         end
       end
       return events;
@@ -265,7 +262,7 @@ package fpi_tb_model;
       return section == SECTION_FEATURES || section == SECTION_LOADED;
     endfunction
 
-    // candidates rank by distance, then by slot within the grid_cell, then by bank
+    // candidates rank by distance, then by slot within the cell, then by bank
     function neighbour_record find_neighbours(input logic [32:0] beat);
       neighbour_record record;
       logic [7:0] qx;
