@@ -110,6 +110,7 @@ module fpi_top #(
   logic tile_end;
   logic load_user_error;
   logic feature_length_error;
+  logic tile_full_error;
   logic dense_open;
   logic dense_accepted;
   logic point_sent;
@@ -170,7 +171,8 @@ module fpi_top #(
     .tile_active          (tile_active),
     .tile_end             (tile_end),
     .load_user_error      (load_user_error),
-    .feature_length_error (feature_length_error)
+    .feature_length_error (feature_length_error),
+    .tile_full_error      (tile_full_error)
   );
 
   // dense points
@@ -290,7 +292,8 @@ module fpi_top #(
     .cell_error           (coord_cell_error),
     .parity_error         (coord_parity_error),
     .feature_length_error (feature_length_error),
-    .load_user_error      (load_user_error)
+    .load_user_error      (load_user_error),
+    .tile_full_error      (tile_full_error)
   );
 
   // partitions

@@ -29,7 +29,8 @@ module fpi_top_load (
   output logic         tile_active,
   output logic         tile_end,
   output logic         load_user_error,
-  output logic         feature_length_error
+  output logic         feature_length_error,
+  output logic         tile_full_error
 );
 
   logic push;
@@ -84,6 +85,7 @@ module fpi_top_load (
   logic features_closed_next;
   logic user_error;
   logic length_error;
+  logic full_error;
   logic [3:0][10:0] sent;
   logic [3:0][10:0] done;
   logic [3:0] done_seen;
@@ -198,6 +200,7 @@ module fpi_top_load (
     features_closed_next = features_closed;
     user_error = 1'b0;
     length_error = 1'b0;
+    full_error = 1'b0;
 
     if (head_valid && !feature) begin
       // the last word seen is held back until the next one shows up or the
@@ -210,6 +213,8 @@ module fpi_top_load (
             pending_valid_next = 1'b1;
             pending_xyz_next = word;
             emit = pending_valid;
+          end else begin
+            full_error = 1'b1;
           end
           if (((remaining & ~lowest) == 4'd0) && !head_last)
             pop = 1'b1;
@@ -276,6 +281,7 @@ module fpi_top_load (
       coord_written <= 1'b0;
       load_user_error <= 1'b0;
       feature_length_error <= 1'b0;
+      tile_full_error <= 1'b0;
     end else begin
       feature <= feature_next;
       points <= points_next;
@@ -292,6 +298,7 @@ module fpi_top_load (
       coord_written <= coord_valid && coord_last && coord_ready;
       load_user_error <= user_error;
       feature_length_error <= length_error;
+      tile_full_error <= full_error;
     end
   end
 

@@ -36,7 +36,8 @@ module fpi_top_registers #(
   input  logic        cell_error,
   input  logic        parity_error,
   input  logic        feature_length_error,
-  input  logic        load_user_error
+  input  logic        load_user_error,
+  input  logic        tile_full_error
 );
 
   localparam logic [31:0] IDENTITY = {16'h4650, 8'(MULTIPLIERS), 8'h01};
@@ -48,15 +49,15 @@ module fpi_top_registers #(
   logic write_fire;
   logic read_fire;
   logic clear_strobe;
-  logic [3:0] status_strobe;
+  logic [4:0] status_strobe;
   logic clear_counters;
-  logic [3:0] status_clear;
+  logic [4:0] status_clear;
   logic cell_error_seen;
   logic parity_error_seen;
   logic [3:0] count_event;
   logic [127:0] counter;
-  logic [3:0] error_event;
-  logic [3:0] sticky;
+  logic [4:0] error_event;
+  logic [4:0] sticky;
   logic [31:0] status;
   logic [5:0] read_word;
   logic [31:0] read_value;
@@ -77,7 +78,7 @@ module fpi_top_registers #(
       write_ready <= axil_run_next && s_axil_awvalid && s_axil_wvalid;
       response_valid <= 1'b0;
       clear_strobe <= 1'b0;
-      status_strobe <= 4'd0;
+      status_strobe <= 5'd0;
     end else begin
       write_ready <= !write_ready && !response_valid && s_axil_awvalid && s_axil_wvalid;
       if (write_fire)
@@ -86,9 +87,9 @@ module fpi_top_registers #(
         response_valid <= 1'b0;
       clear_strobe <= write_fire && (s_axil_awaddr[7:2] == 6'h01) && s_axil_wdata[0];
       if (write_fire && (s_axil_awaddr[7:2] == 6'h02))
-        status_strobe <= s_axil_wdata[11:8];
+        status_strobe <= s_axil_wdata[12:8];
       else
-        status_strobe <= 4'd0;
+        status_strobe <= 5'd0;
     end
   end
 
@@ -113,7 +114,7 @@ module fpi_top_registers #(
       s_axil_rdata <= read_value;
   end
 
-  assign status = {20'd0, sticky, 5'd0, !core_running, dense_open, tile_active};
+  assign status = {19'd0, sticky, 5'd0, !core_running, dense_open, tile_active};
 
   assign read_word = s_axil_araddr[7:2];
   assign read_value = (read_word == 6'h00) ? IDENTITY
@@ -127,7 +128,7 @@ module fpi_top_registers #(
   // strobes from axil_clk registers last two core cycles, so the core takes
   // them only in the cycle that ends on an axil_clk edge.
   assign clear_counters = clear_strobe && axil_phase;
-  assign status_clear = status_strobe & {4{axil_phase}};
+  assign status_clear = status_strobe & {5{axil_phase}};
 
   // counters
   assign count_event = {tile_active, point_sent, dense_accepted, tile_end};
@@ -154,11 +155,11 @@ module fpi_top_registers #(
     end
   end
 
-  assign error_event = {load_user_error, feature_length_error, parity_error_seen, cell_error_seen};
+  assign error_event = {tile_full_error, load_user_error, feature_length_error, parity_error_seen, cell_error_seen};
 
   always_ff @(posedge clk) begin
     if (!core_reset_n)
-      sticky <= 4'd0;
+      sticky <= 5'd0;
     else
       sticky <= (sticky & ~status_clear) | error_event;
   end

@@ -18,6 +18,7 @@ module fpi_tb;
   localparam int STATUS_PARITY_FULL = 9;
   localparam int STATUS_FEATURE_LENGTH = 10;
   localparam int STATUS_LOAD_USER = 11;
+  localparam int STATUS_TILE_FULL = 12;
 
   // settling margins in core cycles
   localparam int STICKY_LATENCY = 64;
@@ -436,7 +437,7 @@ module fpi_tb;
     if ((events & EVENT_TILE_START) != 0)
       start_tile();
     if ((events & EVENT_TOO_MANY_POINTS) != 0)
-      fail("bench: coordinate section with more than 1024 points");
+      sticky_event(STATUS_TILE_FULL);
     if ((events & EVENT_CELL_ORDER) != 0)
       sticky_event(STATUS_CELL_ORDER);
     if ((events & EVENT_PARITY_FULL) != 0)
@@ -816,9 +817,9 @@ module fpi_tb;
       return;
     if (address == ADDRESS_CONTROL && data[0])
       counter_clear_edges.push_back(act_edge);
-    if (address == ADDRESS_STATUS && data[11:8] != 0) begin
+    if (address == ADDRESS_STATUS && data[12:8] != 0) begin
       sticky_clear_edges.push_back(act_edge);
-      sticky_clear_bits.push_back(int'(data[11:8]));
+      sticky_clear_bits.push_back(int'(data[12:8]));
     end
   endfunction
 
@@ -965,7 +966,7 @@ module fpi_tb;
       mask[STATUS_DENSE_OPEN] = 1;
 
     // sticky bits
-    for (int b = STATUS_CELL_ORDER; b <= STATUS_LOAD_USER; b++) begin
+    for (int b = STATUS_CELL_ORDER; b <= STATUS_TILE_FULL; b++) begin
       bit set;
       bit unknown;
       set = 0;
@@ -1286,8 +1287,8 @@ module fpi_tb;
     axil_gap = random_below(50);
   endtask
 
-  task automatic expect_sticky(input logic [3:0] bits);
-    expect_register(ADDRESS_STATUS, {20'h0, bits, 8'h00}, 32'h0000_0F00);
+  task automatic expect_sticky(input logic [4:0] bits);
+    expect_register(ADDRESS_STATUS, {19'h0, bits, 8'h00}, 32'h0000_1F00);
   endtask
 
   // background register traffic, judged by the generic read check
@@ -1580,7 +1581,7 @@ module fpi_tb;
     queue_tile(0);
     wait_idle();
     expect_sticky(4'b0001);
-    axil_write(ADDRESS_STATUS, 32'h0000_0F00);
+    axil_write(ADDRESS_STATUS, 32'h0000_1F00);
     expect_sticky(4'b0000);
 
     // 260 points of parity 0, then points of parity 1
@@ -1603,6 +1604,24 @@ module fpi_tb;
     expect_sticky(4'b0010);
     axil_write(ADDRESS_STATUS, 32'h0000_0200);
     expect_sticky(4'b0000);
+    clean_tile();
+
+    // 1,026 valid words: the last two take no index and have no features
+    tile_points.delete();
+    for (int k = 0; k < 1026; k++) begin
+      int grid_cell;
+      grid_cell = k < 1024 ? k / 16 : 63;
+      tile_points.push_back(point_at(32 * (grid_cell % 4) + k % 16, 32 * ((grid_cell / 4) % 4) + k % 16, 32 * (grid_cell / 16) + k % 8));
+    end
+    tile_features.delete();
+    for (int k = 0; k < 4 * 1024; k++)
+      tile_features.push_back(random_beat());
+    near_dense(6, 40);
+    queue_tile(0);
+    wait_idle();
+    expect_sticky(5'b10000);
+    axil_write(ADDRESS_STATUS, 32'h0000_1000);
+    expect_sticky(5'b00000);
     clean_tile();
 
     // wrong tuser in both sections
@@ -1673,7 +1692,7 @@ module fpi_tb;
     queue_dense();
     wait_idle();
     expect_sticky(4'b1101);
-    axil_write(ADDRESS_STATUS, 32'h0000_0F00);
+    axil_write(ADDRESS_STATUS, 32'h0000_1F00);
     expect_sticky(4'b0000);
     clean_tile();
   endtask
@@ -2106,7 +2125,7 @@ module fpi_tb;
     for (int k = 0; k < 64 && vector_status[k] != 32'hFFFF_FFFF; k++)
       sticky |= vector_status[k];
     expect_sticky(sticky[11:8]);
-    axil_write(ADDRESS_STATUS, 32'h0000_0F00);
+    axil_write(ADDRESS_STATUS, 32'h0000_1F00);
   endtask
 
   function automatic void finish_run();
