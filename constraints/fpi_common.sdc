@@ -1,0 +1,12 @@
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# surroundings
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]

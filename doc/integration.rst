@@ -1,0 +1,83 @@
+Integration notes for the feature-propagation interpolation unit
+================================================================
+
+``fpi_top`` is delivered as one hard block, a 2:1 rectangle of about 383 x 191 um with its long side east-west, routed on M1 to M7. It holds its four feature slices and its search partition as placed blocks and contains 32 SRAM macros. It has one clock input, two asynchronous resets, three AXI4-Stream ports on the west edge, and an AXI4-Lite slave with the reset and test pins on the south edge. The outline is fixed at RTL freeze. The ports, registers, tile protocol and reset behaviour are specified in *Interface of the feature-propagation interpolation unit*, and the floorplan, clocking and power derivations in *Specification of the feature-propagation interpolation unit*.
+
+Ports at a glance
+-----------------
+
+=========================================================  ====  ==============  ==============================
+Ports                                                      Pins  Clock           Edge and layer
+=========================================================  ====  ==============  ==============================
+``clk``                                                    1                     west, M6, 2 um above the corner
+``s_dense_*`` (dense points, 32-bit data)                  35    ``clk``         west, M4
+``s_load_*`` (coordinates and features, 128-bit data)      132   ``clk``         west, M4
+``m_result_*`` (results, 128-bit data, 8-bit tag)          139   ``clk``         west, M6
+``s_axil_*`` (AXI4-Lite slave, 32-bit data)                98    ``axil_clk``    south, M5
+``axil_phase``                                             1     ``clk``         south, M5
+``rst_n``, ``axil_rst_n``                                  2     asynchronous    south, M5
+``test_mode``, ``scan_en``                                 2     held per mode   south, M5
+``scan_in[23:0]``, ``scan_out[23:0]``                      48    ``clk``, shift  south, M5
+=========================================================  ====  ==============  ==============================
+
+The stream pins are centred on the channel between the two west slices, about 97 um above the south edge, and the south pins sit under the hub column near the middle of the die. The external delays of each group are those of section Top port budgets of the specification, and the delivered SDC carries them. They are measured from the mean clock arrival at the block's registers, with a ``BUFx2`` driving each input and a 10 fF load on each output.
+
+Clock
+-----
+
+``clk`` enters on M6 at the west edge, 2 um above the southwest corner, where the chip's clock spine ends. It runs at 937 ps (1.067 GHz) in function and at 10 ns in scan shift. Inside, the clock runs along the south edge to a root buffer in the hub, which feeds the hub's registers, the clock divider and the five partitions.
+
+From the pin, the block's insertion delay is at most 595 ps to any ``clk`` sink and at most 714 ps to any ``axil_clk`` sink, with a skew of at most 100 ps. The estimate for the built block is about 500 ps for ``clk``, and the figure is measured at sign-off. Because the port budgets are measured from the clock's arrival at the block's registers, the chip must clock the flops that talk to the block with the same insertion delay, so its tree is balanced against the block's figure rather than against the clock pin.
+
+AXI4-Lite and ``axil_phase``
+----------------------------
+
+The AXI4-Lite port is timed on ``axil_clk``, which the block divides by two from ``clk`` inside and does not bring out. ``axil_phase`` is a ``clk``-domain output that is 1 in the core cycle ending with a rising edge of ``axil_clk``. The chip's AXI4-Lite master runs on ``clk`` and uses ``axil_phase`` as the clock enable of the flops that drive or sample ``s_axil_*``, so that it launches and captures only on the rising edges of ``axil_clk``. ``axil_phase`` is valid 470 ps after the clock edge, which leaves the chip about 440 ps for the enable path.
+
+Paths between the master's enabled flops and ``s_axil_*`` are two ``clk`` cycles long, and the chip's constraints declare them as a multicycle path of two for setup and one for hold. The block gives each of them 750 ps outside, measured from the ``axil_clk`` edge.
+
+The master should follow ``axil_phase`` continuously rather than align to it once. The divider keeps running through either reset alone, but when both resets are asserted together it is cleared for exactly one core cycle, and the phase of ``axil_clk`` can then move by one core cycle.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axil_rst_n`` the AXI4-Lite port and registers. Both are active low and asynchronous, and each has a synchronizer inside the block, so the chip can assert and release them at any time relative to ``clk``. The paths from the two pins are bounded to one core period. ``clk`` must run during each reset, because the registers behind the synchronizers are reset synchronously.
+
+A reset must last at least 16 ``clk`` cycles for ``rst_n`` alone, 8 ``axil_clk`` cycles (16 ``clk`` cycles) for ``axil_rst_n`` alone, and 20 ``clk`` cycles from the later assertion when both are asserted together. These lengths, and the behaviour of the ports during and after each reset, are specified in section Clocks, resets and modes of the interface document. The readies of a domain fall as soon as its reset is asserted, so a transfer offered during reset is not accepted.
+
+Power hookup
+------------
+
+The block brings ``VDD`` and ``VSS`` out as M7 straps that run north-south over the whole die, 0.544 um wide at a pitch of 5.4 um for each net. The chip's M8 straps run east-west across them, and the block is fed only where the two cross.
+
+The block's static drop budget is 3% of the 0.70 V supply on each rail, shared as 2.0% for the top's grid and 1.0% for each partition below it. That budget assumes:
+
+* M8 straps of each net no more than 36 um apart, with the outermost no more than 18 um from the south and north edges of the block, which for the 191.4 um height means six straps of each net (for example every 32 um from 16 um above the south edge),
+* a via array of at least 40 V7 cuts, or at most 0.2 ohm, at each crossing of an M8 strap with an M7 strap of its net, each of which carries up to about 2.6 mA.
+
+The drop in the chip's M8 straps and above is outside the block's budget. The block draws an estimated 261 mW, or 373 mA at 0.70 V, as derived in section Power of the specification. The sign-off figure comes from the testbench's workload run.
+
+Hand-off views
+--------------
+
+==========  ===============================================================================
+View        Contents
+==========  ===============================================================================
+GDS         the routed block with its partitions and SRAM macros merged
+LEF         abstract of ``fpi_top``: outline, signal pins, M7 supply straps as pins, obstructions on M1 to M7
+Liberty     the block's timing model at the SS, TT and FF corners, one file per corner
+netlist     Verilog of each level, with the partitions as separate modules
+SPEF        parasitics of each level at each corner
+SDC         functional and scan-shift constraints of the block
+==========  ===============================================================================
+
+The same views are delivered for the partitions, which the chip does not instantiate but needs for a flat timing run. The SRAM macros have a typical timing view only, which the block uses at all corners with a 10% derate, so timing figures through a macro are estimates.
+
+Two revisions are delivered side by side: the base revision and the ECO revision, which changes the arbitration between feature writes and gathers in each slice. They share the outline, pins, power grid and clock tree, so the chip can take either without changing its floorplan or its power grid. They differ only inside the slices, by at most 300 cells in each, and therefore in every view that contains a slice. Each revision has its own sign-off at every level.
+
+Test mode and scan
+------------------
+
+In function ``test_mode`` and ``scan_en`` are held at 0 and are not timed against ``clk``. In scan shift both are held at 1 and ``clk`` runs at 10 ns. A clock multiplexer then clocks the AXI4-Lite registers from ``clk``, so all registers of the block shift on ``clk``, and the clock gates pass the clock. Only function and scan shift are timed modes, so a capture cycle must also use the 10 ns clock.
+
+The block has 24 scan chains, each between a separate ``scan_in`` and ``scan_out`` pin, four for the top's logic and four for each partition. Section Clocks, resets and test of the interface document assigns the chains to the levels. The ASAP7 scan flop has only an inverting output, so a chain may invert the data shifted through it. The length and inversion of each chain follow from the delivered netlist. The scan ports are given half the shift period outside the block, 5 ns on each side.

@@ -1,0 +1,312 @@
+Specification of the feature-propagation interpolation unit
+===========================================================
+
+The unit ``fpi_top`` interpolates the INT8 features of up to 1,024 coarse points onto the dense points of a tile. For each dense point it finds the three nearest coarse points in the 2x2x2 grid cells around it, weights them by normalized inverse squared distance and returns the weighted sum of their 64 channels. It is built in ASAP7 for a core clock of 1.067 GHz (937 ps) as three levels: one search partition, four feature slices, and the top's logic between them. The ports, the tile protocol, the results, the registers and the resets are specified in *Interface of the feature-propagation interpolation unit* and are not repeated here.
+
+Figures marked as estimates rest on the estimated cell counts, on the typical-only views of the SRAM macros, or on both. They are replaced by measured figures as each stage of the flow runs.
+
+Levels and data flow
+--------------------
+
+==============  =======================  =========================================================================  ============================================
+Level           Instances                Function                                                                   Macros
+==============  =======================  =========================================================================  ============================================
+``fpi_search``  ``u_search``             grid table and coordinates banked by cell parity, eight distance lanes,    8 ``fakeram7_64x21``, 8 ``fakeram7_256x34``
+                                         running-three merge, weighting
+``fpi_slice``   ``u_slice0`` to          features of every fourth coarse point, one macro for each group of 16      4 ``fakeram_256x128`` in each
+                ``u_slice3``             channels, write queue, ``MULTIPLIERS`` weight-by-feature multipliers
+``fpi_top``                              load steering, neighbour FIFO, gather scheduler, partial-sum slots,        the five partitions
+                                         rounding, control registers, clock divider and clock multiplexer
+==============  =======================  =========================================================================  ============================================
+
+The partitions are hardened separately and placed in the top as blocks. The four slices are copies of one layout, instantiated without parameter override, and are placed in four orientations. The unit holds 32 SRAM macros.
+
+The top splits the load stream into coordinate writes for the search partition and feature writes for the slices. Point ``i`` is written to slice ``i[1:0]`` at address ``i[9:2]``, one word for each group of 16 channels. For each dense point the search partition scans the eight cells of the neighbourhood, one coordinate word per lane and cycle, and sends three (index, weight) pairs. A neighbour FIFO in the top decouples the search from the gather scheduler. The scheduler issues at most one request per slice and cycle, taken from a window of the next pending points, and allocates a partial-sum slot for each result beat. The slices return weighted products, the slots accumulate them, and a complete slot is rounded and sent in order.
+
+A gather without contention takes 7 cycles from the top's request register to the sum register:
+
+=====  ==============================================  ======================
+Cycle  Register                                        Place
+=====  ==============================================  ======================
+0      request register                                hub
+1      slice input register                            slice, beside its pins
+2      macro address and enable captured               slice, feature macro
+3      read-data register, after the group select      slice, logic region
+4      product register, which drives the return pins  slice, beside its pins
+5      return register                                 hub
+6      partial-sum slot                                hub
+7      sum and rounding register                       hub
+=====  ==============================================  ======================
+
+Each channel crossing (cycles 0 to 1 and 4 to 5) is a full cycle from a flop to a flop.
+
+Throughput
+----------
+
+The result stream carries four beats a point, so the unit cannot run faster than four cycles a point. The search spends ``max(1, largest count)`` cycles on a point, where the count is taken over the eight cells of the neighbourhood. With 1,024 uniformly spread points a cell holds two on average, and the largest of eight counts averages about 4.2, so the search takes about 4.2 cycles a point. A point needs 12 slice requests (three neighbours of four groups each), spread over the four slices by ``index[1:0]``. A slice therefore serves three requests a point on average against its capacity of one a cycle. When two neighbours of a point sit in one slice, that slice needs eight cycles for the point, and the scheduler hides this by working on several points at once. Slots that only cover the round trip (about eight beats) leave less than one point of look-ahead and bound the unit at 5.3 cycles a point or worse (finding R2 of *Design review*).
+
+The number of slots and the depth of the window were set by the cycle-level scheduler model before the RTL was written, as recorded in *Gather scheduler model on the workload tile*. The unit has 16 partial-sum slots and a window of at least three points. On the workload tile the model gives a ``dense_cycles`` of 4,335 (4.23 cycles a point) against the limit of 5,120 and 4,419 with a round trip of 9 cycles and a search latency of 30. The search alone needed 4.07 cycles a point on that tile. The figure that counts is the ``dense_cycles`` that the testbench measures on the RTL.
+
+``MULTIPLIERS`` is the parameter that moves the size of a slice most. It is planned at 16 and accepted from 8 to 16. At 16 a request returns all 16 products in one beat. At 8 a request returns two beats and the slice accepts a request at most every second cycle, so the gather throughput halves and the unit can no longer meet 5 cycles a point. The built design uses 16, and the value is readable in the ``ID`` register.
+
+Size and floorplan
+------------------
+
+Cell counts
+^^^^^^^^^^^
+
+Sizes are planned from estimated cell counts at an average of 0.11 um2 a cell. Utilization is counted as standard-cell area over the core area that the macros and their halos leave free. The halo is 1.08 um and the core margin 1.35 um. The floorplan scripts compute each outline from the synthesized netlist, so the outlines below are recomputed after the first synthesis of each level and fixed at RTL freeze.
+
+==================  ===========  ================  =================  ====================  ===================
+Level               Copies       Estimated cells   Cell area (um2)    Starting utilization  Outline (um)
+==================  ===========  ================  =================  ====================  ===================
+``fpi_slice``       4            18,000 each       1,980 each         52%                   120.3 x 86.9
+``fpi_search``      1            23,000            2,530              46%                   56.3 x 185.9
+``fpi_top`` logic   1            10,000            1,100              14% of the hub        382.9 x 191.4
+Unit                             105,000           11,550
+==================  ===========  ================  =================  ====================  ===================
+
+Feature slice
+^^^^^^^^^^^^^
+
+The four ``fakeram_256x128`` macros (16.72 x 84.00 um) stand upright at full height in two mirrored pairs. Each pair is placed MY, logic strip, R0, so that both pin edges face a 5.40 um logic strip, and the two pairs stand back to back on the side away from the slice pins (finding R8 of *Design review*). The macro band is 4 x 16.72 + 2 x 5.40 + 5 halos of 1.08 = 83.08 um, or 83.16 um on the 0.054 um site grid.
+
+The core is as tall as a macro, 84.00 um rounded up to 312 rows of 0.27 um, which gives 84.24 um and a die height of 86.94 um. At 52% the 1,980 um2 of cells need 3,808 um2 of rows, or 45.20 um of row length at that height. The two strips provide 10.80 um of it, so the logic region beside the pins is 34.40 um wide (34.45 um on the site grid). The core is 83.16 + 34.45 = 117.61 um wide and the die 120.31 x 86.94 um. The write queue, input registers, multipliers and product registers sit in the logic region, and the address and hold logic of each pair sits in its strip.
+
+Search partition
+^^^^^^^^^^^^^^^^
+
+The search partition is as tall as two slices and the channel between them, 2 x 86.94 + 12 = 185.88 um, so that it closes the east end of the top. Its core is 183.06 um tall (678 rows). Each of the eight lanes has a ``fakeram7_64x21`` (5.51 x 11.20 um, MY) and a ``fakeram7_256x34`` (8.93 x 42.00 um, R0) that face a 5.40 um strip holding the lane's distance unit. Lanes 0 to 3 fill the west column and lanes 4 to 7 the east one, bottom to top, and the merge and weighting units take the rows west of the lanes, beside the pins.
+
+The macros themselves cover 3,494 um2. With halos on the sides that face logic, the four lane pairs of each row block 4 x (13.36 x 14.26 + 44.16 x 20.02) = 4,298 um2. At 46% the 2,530 um2 of cells need 5,500 um2 of rows, so the core is (5,500 + 4,298) / 183.06 = 53.52 um wide (53.57 um on the site grid) and the die 56.27 x 185.88 um.
+
+Top
+^^^
+
+The top is a 2:1 rectangle with its long side east-west. From west to east it holds a 5.40 um margin for the stream pins, the west slices, the hub column, the east slices and the search partition, with 12 um channels between neighbours and a 1.35 um margin at the east edge. A 4.05 um margin along the south edge carries the clock trunk, and a 1.35 um margin closes the north edge.
+
+::
+
+   west edge                                                              east edge
+   +-------------+----+--------+----+-------------+----+------------+
+   | u_slice0 R0 | 12 |        | 12 | u_slice1 MY | 12 |            |
+   +-------------+----+  hub   +----+-------------+----+  u_search  |
+   | west channel, 12 |  43.2  |    east channel, 12   |  R0        |
+   +-------------+----+        +----+-------------+----+            |
+   | u_slice2 MX | 12 |        | 12 | u_slice3    | 12 |            |
+   |             |    |        |    | R180        |    |            |
+   +-------------+----+--------+----+-------------+----+------------+
+   clock pin at the southwest corner, AXI4-Lite, resets and scan under the hub
+
+The partitions, channels, hub and margins need 5.40 + 2 x 120.31 + 3 x 12 + 40 + 56.27 + 1.35 = 379.64 um of width and 4.05 + 185.88 + 1.35 = 191.28 um of height. Half the width (189.82 um) is less than the height, so the height sets the outline at 191.43 um (709 rows) and the width at 382.86 um. The 3.22 um left over go to the hub, which is 43.22 um wide.
+
+The hub holds the 1,100 um2 of the top's cells in 43.22 x 186.03 = 8,040 um2, about 14%. Its width is set by wiring, because about 2,330 wires end in it: 431 from each slice, 145 from the search partition, 306 from the west channel and 151 from the south pins. Each long edge of the hub faces the pin fields of two slices, 862 wires over about 106 um of edge, and M4 alone offers 2,200 tracks there.
+
+Each slice keeps its pins on the lower part of its east edge in the slice's frame. With the orientations above, all four pin fields face the hub around the middle of the die, and the return and write buses cross only one 12 um channel. The slice pin fields lie between y = 106 and 150 um (``u_slice0``, ``u_slice1``) and between y = 44 and 88 um (``u_slice2``, ``u_slice3``).
+
+Channels
+^^^^^^^^
+
+All channels are 12 um wide, the specification's maximum. Horizontal routing runs on M2 (36 nm), M4 (48 nm) and M6 (64 nm). Across 12 um these give 333, 250 and 187 tracks, and the flow keeps 75% of each after its routing adjustment of 0.25.
+
+======================  ===================  =========  =========================  ==================================
+Channel                 Between              Wires      Content                    Tracks after adjustment
+======================  ===================  =========  =========================  ==================================
+west                    ``u_slice0`` and     306        the three streams only     328 on M4 and M6, 578 with M2
+                        ``u_slice2``
+east                    ``u_slice1`` and     145        search ports               328 on M4 and M6
+                        ``u_slice3``
+slice to hub (four)     each slice and hub   431 each   wires cross straight       the pin field, see below
+slice to search (two)   east slices and      none       power and spare
+                        ``u_search``
+======================  ===================  =========  =========================  ==================================
+
+The streams need 35 wires for the dense stream, 132 for the load stream and 139 for the result stream. On M4 and M6 alone they would fill 306 of 328 tracks (93%) before power and the clock, which is finding R7 of *Design review*. The west channel and the west margin therefore hold no standard cells, and their rows are removed, so no rail or supply via takes M2 to M4 tracks there. With M2 the channel offers 578 tracks and the streams fill 53%. At 48.2 tracks a micron on the three layers, the streams need at least 306 / 48.2 = 6.4 um of channel. The top's global route proves the west channel before the outline is fixed.
+
+Pins and tracks
+^^^^^^^^^^^^^^^
+
+Partition pins sit on M4 at a distance of two tracks (96 nm) with 2 um of end space. Top stream pins are spread about the middle of the west channel so that they spill over the west margin by a few microns.
+
+===================  ============  ====  =====  =====================  ====================================
+Edge                 Side          Pins  Layer  Pitch                  Span against edge
+===================  ============  ====  =====  =====================  ====================================
+slice                east, lower   431   M4     96 nm                  43.4 um of 86.9 um (905 pin places)
+search               west, middle  145   M4     96 nm                  15.9 um of 185.9 um
+top, dense and load  west          167   M4     144 nm (three tracks)  24.0 um, centred on the west channel
+top, result          west          139   M6     128 nm (two tracks)    17.8 um, centred on the west channel
+top, south           south, hub    151   M5     144 nm (three tracks)  21.7 um under the 43.2 um hub
+top, ``clk``         west          1     M6                            2 um above the southwest corner
+===================  ============  ====  =====  =====================  ====================================
+
+A slice has 141 write pins (valid, ready, 8 address, 2 group, 128 data, done), 21 request pins (valid, ready and 19 bits of address, group and weight), 257 return pins (valid and 256 data) and 12 clock, reset and test pins. From bottom to top its pin field holds the returns, clock and test, requests and writes. The search partition has 30 coordinate pins, 35 dense pins, 68 neighbour pins and 12 clock, reset and test pins. The south edge carries 98 AXI4-Lite pins, ``axil_phase``, the two resets, ``test_mode``, ``scan_en`` and the 48 scan pins.
+
+About 80 of the stream pins on M4 and 45 on M6 lie beside a west slice rather than in front of the channel mouth. They reach the mouth through the 5.40 um margin on M3 and M5, which offer 262 vertical tracks there.
+
+Timing
+------
+
+The estimates below use the SS libraries at 0.63 V and 100 C and the kit's wire resistance and capacitance. An LVT flop has about 52 ps from clock to output and 16 ps of setup, and 55 ps and 20 ps are used below to allow for the scan flops. A ``BUFx4`` driving 100 um of M4 reaches the next gate in about 77 ps, and a ``BUFx8`` driving 150 um in about 91 ps, so a repeated wire costs about 0.6 to 0.8 ps a micron. Setup uncertainty is 28 ps in every mode.
+
+Gather round trip against wire distance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The longest wires of the round trip are the crossing between a hub register and a slice register (at most 43 um across the hub, 12 um of channel and a few microns to the register, about 60 um) and the run from a slice's pins to its far macro pair (about 100 um). These estimates set the path from each register of the round trip:
+
+======  ============================================  ======  ====================================================  ========
+Cycles  Path                                          Wire    Sum (ps)                                              Estimate
+======  ============================================  ======  ====================================================  ========
+0 to 1  hub request register to slice input register  60 um   55 + 50 wire + 20 setup + 28                          153 ps
+1 to 2  input register to far macro address pins      100 um  55 + 80 wire + 60 select + 30 fanout + 55 setup + 28  308 ps
+2 to 3  far macro to read-data register               100 um  240 + 80 wire + 40 group select + 20 setup + 28       408 ps
+4 to 5  product register to hub return register       60 um   55 + 50 wire + 20 setup + 28                          153 ps
+======  ============================================  ======  ====================================================  ========
+
+No path of the round trip spends more than a tenth of the period on wire, so the 7 cycles hold at these distances and no stage is added for the floorplan. Cycle 3 to 4 holds the multipliers and no long wire, because the read-data and product registers both sit in the logic region.
+
+SRAM paths
+^^^^^^^^^^
+
+The macros have a typical view only, used at all corners, so their delays are derated by 10% where cells take the 5% OCV. All three macro types have 218 ps from clock to output and 50 ps of setup. A read thus costs 218 x 1.10 = 240 ps before any wire. The setup of an address or enable is counted as 55 ps, with the same margin. With 28 ps of uncertainty and a flop's setup, a macro read leaves 937 - 240 - 28 - 20 = 649 ps for the wire and logic to the read-data register. The search partition reads all 16 of its macros in each cycle, and its distance lanes sit beside their macros, so its read paths are shorter than the slice's far pair. These figures are estimates because of the typical-only view.
+
+Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+Because every channel crossing runs from a flop to a flop and every partition port is registered on the partition side, each crossing is split between two levels at the partition pin. The partitions' constraints leave half the period, rounded up to 469 ps, outside the partition for each input and output, with a minimum of 0 so that the partition meets hold at its pins without help from the top. Port delays are taken from the mean clock arrival at the level's registers.
+
+Inside a partition an input then has 937 - 469 - 28 = 440 ps from the pin to the setup of its register, and an output has 440 ps from the clock edge to the pin. Outside, the top needs about 55 ps from its flop and about 50 ps for 60 um of wire to or from a slice pin, and about 55 + 120 ps for the 145 um between the hub and the search pins across the east channel, which holds rows for repeaters. Every crossing thus needs less than half of its 469 ps.
+
+Top port budgets
+^^^^^^^^^^^^^^^^
+
+The specification sets the top's external delays. The time left inside is the period less the external delay and 28 ps of uncertainty.
+
+======================================  ========================  ========  ====================
+Ports                                   Direction and clock       External  Left inside
+======================================  ========================  ========  ====================
+``s_dense_*``                           in, ``clk``               420 ps    489 ps
+``s_load_*``                            in, ``clk``               380 ps    529 ps
+``m_result_tready``                     in, ``clk``               420 ps    489 ps
+stream outputs and ``axil_phase``       out, ``clk``              470 ps    439 ps
+``s_axil_*``                            in and out, ``axil_clk``  750 ps    1,096 ps of 1,874 ps
+``scan_in``, ``scan_out``               in and out, shift         5,000 ps  4,972 ps of 10 ns
+======================================  ========================  ========  ====================
+
+The stream registers sit in the hub, about 140 um from the west edge, because the west channel holds no cells. The external driver assumed at the inputs is a ``BUFx2``, which drives 140 um of M4 into a ``BUFx4`` in the hub in about 145 ps with a slew of 206 ps against the kit's 320 ps limit. That leaves about 320 ps of the 489 ps for the dense input logic. A result output needs about 55 ps from its register and 90 ps for the wire and the 10 fF load, well inside 439 ps. These are estimates.
+
+Clocking
+--------
+
+==============  =====================================================  ========  ========
+Clock           Source                                                 Period    Mode
+==============  =====================================================  ========  ========
+``clk``         port ``clk`` at the southwest corner                   937 ps    ``func``
+``axil_clk``    divide-by-two of ``clk`` in the hub, generated clock   1,874 ps  ``func``
+``clk``         port ``clk``                                           10 ns     ``shift``
+==============  =====================================================  ========  ========
+
+``axil_clk`` clocks only the AXI4-Lite interface and registers in the hub. It is synchronous to ``clk``, so paths between the two clocks are ordinary single-cycle paths. In ``shift`` a clock multiplexer under ``test_mode`` replaces ``axil_clk`` by ``clk``, and all flops shift from ``clk`` at 10 ns. The divider, the multiplexer and the clock gates are behind their wrappers.
+
+Clock tree
+^^^^^^^^^^
+
+The clock pin sits on M6 at the west edge, 2 um above the southwest corner, where the chip's clock spine ends. The trunk runs east in the south margin for about 160 um to the hub and then north for about 95 um to a root buffer near the middle of the hub. From the root, the tree reaches the hub's registers, the clock divider and the clock pin of each partition. A slice clock pin sits in the slice's pin field, between the return and request pins, 35 to 70 um from the root. The search clock pin sits in the middle of its west edge, about 165 um from the root through the east channel. The tree is balanced on the registers rather than on the partition pins. Each partition pin is reached earlier than the hub's registers by the insertion delay of that partition, and the hub's registers are delayed to match.
+
+=====================================================  ========  =================
+Item                                                   Budget    Estimate
+=====================================================  ========  =================
+``clk`` insertion delay, pin to any sink, flat         595 ps    about 500 ps
+top share, pin to the partition clock pins             345 ps    about 300 ps
+partition tree, clock pin to its sinks                 250 ps    about 200 ps
+``axil_clk`` insertion delay, flat                     714 ps    about 500 ps
+``clk`` skew over all sinks, flat                      100 ps
+skew inside a partition, SRAM clock pins included      40 ps
+top share of the skew                                  60 ps
+=====================================================  ========  =================
+
+The top's share of the insertion delay is what the partitions leave, 595 - 250 = 345 ps. The trunk of about 255 um costs about 165 ps, the branch to the search pin about 110 ps and the pin buffer about 25 ps, which gives about 300 ps. A partition tree of about six levels of buffers and clock gates at about 25 ps each, with its wire, costs about 200 ps. The flat skew of 100 ps is shared as 40 ps for the spread of sinks within a partition and 60 ps for the top, which covers the mismatch between partitions and the hub's registers. The skew includes the clock pins of the SRAM macros.
+
+``axil_clk`` leaves the divider beside the root, passes the clock multiplexer and reaches only the AXI4-Lite registers. Its limit is 714 - 595 = 119 ps longer than that of ``clk``, which covers the divider's clock-to-output, its output buffer and the multiplexer (about 105 ps). Its tree is balanced against the hub's core registers that it exchanges data with, so that the paths between the two clocks need no more hold repair than paths within one clock. These are estimates until the clock tree is built.
+
+Power
+-----
+
+Current estimate
+^^^^^^^^^^^^^^^^
+
+Standard cells are counted at 2 uW each at 1.067 GHz and 0.70 V, which is about what the kit's typical libraries give for a 10% toggle rate on all inputs. Macros are counted at 2.5 mW for each ``fakeram_256x128``, 1.0 mW for each ``fakeram7_256x34`` and 0.4 mW for each ``fakeram7_64x21``. The densest rows are a slice's logic region, where 36 mW of cells sit in 3,808 um2 of rows.
+
+==============  ==========  ==========  =========  =========  ===================
+Level           Cells       Macros      Total      Current    Row density
+==============  ==========  ==========  =========  =========  ===================
+``fpi_slice``   36.0 mW     10.0 mW     46.0 mW    65.7 mA    13.5 uA/um2
+``fpi_search``  46.0 mW     11.2 mW     57.2 mW    81.7 mA    11.9 uA/um2
+``fpi_top``     20.0 mW                 20.0 mW    28.6 mA    3.6 uA/um2 (hub)
+Unit            210.0 mW    51.2 mW     261.2 mW   373 mA
+==============  ==========  ==========  =========  =========  ===================
+
+These figures are estimates. The sign-off power comes from the testbench's workload activity.
+
+Grid and drop budget
+^^^^^^^^^^^^^^^^^^^^
+
+The static drop limit of 3% of the supply on each rail is shared as 2.0% (14.0 mV) for the top and 1.0% (7.0 mV) for each partition, because a partition's drop adds to the top's drop above it. The partition's share counts from its M6 straps down to its cells. The top's share counts from the crossings of the chip's M8 straps down to the partitions' M6 straps, the drop along those M6 straps between landings included, and down to the top's own cells.
+
+==========  =====  ===========================  ==========  =========================
+Level       Layer  Use                          Width       Pitch for each net
+==========  =====  ===========================  ==========  =========================
+partitions  M1 M2  rails on each row            0.018 um    0.54 um
+partitions  M5     columns                      0.12 um     2.7 um
+partitions  M6     straps, brought out as pins  0.288 um    5.4 um
+top (hub)   M1 M2  rails                        0.018 um    0.54 um
+top (hub)   M5     columns                      0.12 um     5.4 um
+top (hub)   M6     straps                       0.288 um    10.8 um
+top         M7     straps over the whole die    0.544 um    5.4 um
+chip        M8     straps across the top's M7               36 um at most
+==========  =====  ===========================  ==========  =========================
+
+The drops are worked out for the densest rows, 13.5 uA/um2, with the kit's sheet resistances (M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40 ohm a square) and its cut resistances. A strap fed from both ends over a span ``L`` with a current ``i`` a micron drops ``i r L^2 / 8`` in the middle, where ``r`` is its resistance a micron.
+
+=========================================================  ==============================================  ========
+Part of the path                                           Working                                         Drop
+=========================================================  ==============================================  ========
+partition rails between M5 columns                         7.3 uA/um x 27.9 ohm/um x 2.7^2 / 8             0.19 mV
+partition M2 to M5 via stack (20.2 ohm)                    19.7 uA x 20.2 ohm                              0.40 mV
+partition M5 between M6 straps                             36.5 uA/um x 3.86 ohm/um x 5.4^2 / 8            0.51 mV
+partition M5 to M6 vias (5.9 ohm)                          197 uA x 5.9 ohm                                1.16 mV
+**partition, against 7.0 mV**                                                                              **2.26 mV**
+M7 between M8 crossings 36 um apart                        72.9 uA/um x 0.74 ohm/um x 36^2 / 8             8.71 mV
+M7 to partition M6 landing (21 cuts, 0.39 ohm)             394 uA x 0.39 ohm                               0.15 mV
+partition M6 between M7 landings                           72.9 uA/um x 1.32 ohm/um x 5.4^2 / 8            0.35 mV
+M8 to M7 via array at a crossing (0.2 ohm at most)         2.6 mA x 0.2 ohm                                0.53 mV
+**top, against 14.0 mV**                                                                                   **9.74 mV**
+=========================================================  ==============================================  ========
+
+The worst path through both levels thus drops about 12.0 mV, 1.7% of 0.70 V, against 3%. The path to the hub's own cells drops about 5 mV, because its rows draw a quarter of the slice's current density. With partition M5 columns at 5.4 um and M6 straps at 10.8 um, the partition estimate would be 10.3 mV (1.5%), which is why the partition grid is twice as dense. With M7 straps at 10.8 um the top's estimate would be about 20 mV. The M7 pitch of 5.4 um takes about 23% of M7, which the top uses over the partitions for little else. The partition grid takes about 12% of the M5 and M6 tracks, less than the kit's stock grid.
+
+The M8 crossings must also lie within 18 um of the south and north edges, because an end of an M7 strap is fed from one side only and drops as much over half the span. For the 191.4 um height this means six M8 straps of each net, for example every 32 um from 16 um above the south edge. The top's drop check is fed at those points along each M7 strap, which stand for the M8 crossings. A check fed over the whole M7 straps would leave the M7 drop out. The M8 pitch and the via array at each crossing are stated for the chip in *Integration notes for the feature-propagation interpolation unit*, section Power hookup. These drops are estimates until the workload power is known.
+
+Implementation rules
+--------------------
+
+Layers
+^^^^^^
+
+The partitions route signals and supply on M1 to M6, and the top on M1 to M7. Partition pins are on M4. Horizontal layers are M2, M4 and M6, and vertical layers are M1, M3, M5 and M7, with pitches of 36 nm on M1 to M3, 48 nm on M4 and M5 and 64 nm on M6 and M7. The top's stream pins are on M4 and M6, its south pins on M5 and its clock pin on M6. Over the partitions the top has only M7, so all horizontal top wires run in the channels and margins.
+
+Threshold voltage
+^^^^^^^^^^^^^^^^^
+
+Synthesis maps logic to LVT. SLVT cells are used only by timing repair and make up at most 25% of the cells of each level, which is 4,500 cells in a slice, 5,750 in the search partition and 2,500 in the top at the estimated counts.
+
+Scan
+^^^^
+
+Each partition has four scan chains and the top has four, so the unit has 24 chains, and each reaches a separate pair of top-level pins. Flops are mapped to ``DFFHQN`` in synthesis and replaced by their scan twins after the floorplan, and chains are stitched after global placement. The ASAP7 scan flop has only an inverting output, so a chain may invert the data shifted through it. Chains within a level are balanced in length. Clock gates pass the clock while ``scan_en`` is 1.
+
+Functional ECO
+--------------
+
+In the base revision a feature write always wins its macro over a gather. The ECO revision lets gathers win instead, except when the write must go first. A write at the head of the queue wins its macro when the write queue holds six or more of its eight entries, or when the head write has waited 32 cycles. A 5-bit age counter measures the wait. It is cleared when a write is performed and in each cycle in which the queue is empty, counts each cycle in which the head write loses its macro, and stops at 31. The head write wins when the count is 31, that is in its 32nd cycle at the head. The rule changes only which request a macro takes. Gathers still return in the order of acceptance, and within a tile a gather and a write do not share an address, because a gather of a point waits until the point's writes are done.
+
+The change is about 80 gates and the 5-bit counter on the bank-enable paths beside the macros. It is applied as a script on the frozen base database. Floorplan, pins, power grid and clock tree stay frozen, at most 300 cells per slice are added or moved, and the five new flops join existing clock leaves and an existing scan chain. The 300 cells need about 33 um2 at 0.11 um2 a cell. At the starting utilization of 52% a slice's rows keep about 1,800 um2 free, so room for the ECO is left in the logic region and the strips beside the bank-enable logic without a floorplan change. Both revisions are signed off and delivered, because the ECO waits for approval of a revised memory-traffic model.

@@ -1,0 +1,24 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 columns and M6 straps brought out as pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# Four M6 pairs a lane, one of them across the middle of the grid table, which has no
+# other way to the grid, and one between the lane's bank and the next.
+set m6_pitch [expr {$lane_height / 4}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [expr {$m6_pitch - 0.336}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# macros: M4 supply bars under their own M5 columns
+define_pdn_grid -name memories -macro -cells {fakeram7_64x21 fakeram7_256x34} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

@@ -1,0 +1,20 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 columns and M6 straps brought out as pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# M6 is kept sparse, because the far pair's buses cross the near pair on it
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# banks: M4 supply bars joined by the M5 columns above them
+define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid banks -layers {M4 M5}
