@@ -1,11 +1,11 @@
 module fpi_search (
   input  logic       clk,
   input  logic       rst_n,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic       test_mode,
   input  logic       scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic       test_mode,
   input  logic [3:0] scan_in,
-  // verilator lint_on UNUSEDSIGNAL
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0] scan_out,
 
   input  logic       coord_valid,
@@ -155,9 +155,9 @@ module fpi_search (
   logic [7:0][33:0] coordinate_read_data;
 
   for (genvar p = 0; p < 8; p++) begin : bank
-    // verilator lint_off UNUSEDSIGNAL
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [20:0] grid_word;
-    // verilator lint_on UNUSEDSIGNAL
+    /* verilator lint_on UNUSEDSIGNAL */
 
     fpi_ram_64x21 u_grid (
       .clk        (clk),

@@ -37,12 +37,12 @@ module fpi_search_weight (
   end
 
   // operands
-  // The sum of products is 0 exactly when d0 and d1 are both 0, for two
-  // candidates and for three. Product 0 is d1 d2, product 1 is d0 d2 and product 2 is d0 d1, counting
+  // Product 0 is d1 d2, product 1 is d0 d2 and product 2 is d0 d1, counting
   // the candidates from the nearest. An empty candidate enters as distance 1
   // (it carries 0 from the merge), and product 2 is forced to 0 unless all
-  // three exist. With two candidates the sum is then d0 + d1 and the first
-  // quotient is the two-candidate weight.
+  // three exist, so that with two candidates the sum is d0 + d1 and the first
+  // quotient is the two-candidate weight. The sum is 0 exactly when d0 and d1
+  // are both 0.
   logic             operand_clock;
   logic [3:0][17:0] operand;
   logic [SIDE-1:0]  operand_side;
@@ -59,7 +59,8 @@ module fpi_search_weight (
     operand[1] <= {record_distance[1][17:1], record_distance[1][0] || !record_candidate[1]};
     operand[2] <= {record_distance[2][17:1], record_distance[2][0] || !record_candidate[2]};
     operand[3] <= record_distance[1] & {18{record_candidate[2]}};
-    operand_side <= {record_distance[2] == 18'd0, record_distance[1:0] == '0, record_point, record_index, record_candidate};
+    operand_side <= {record_distance[2] == 18'd0, record_distance[1:0] == '0,
+                     record_point, record_index, record_candidate};
   end
 
   // products

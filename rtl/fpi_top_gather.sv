@@ -113,6 +113,13 @@ module fpi_top_gather #(
   logic [4*TAG_WIDTH-1:0] ret_tag;
   logic [3:0] lane_write;
   logic [3:0] accepted;
+  logic [SLOTS-1:0] lane_slot_now;
+  logic [3:0] next_seen;
+  logic [4*TAG_WIDTH-1:0] next_tag;
+  logic [1:0] next_rotation;
+  logic [15:0] lane_channel_next;
+  logic [SLOTS-1:0] lane_slot_next;
+  logic [3:0] lane_write_next;
 
   // output
   logic [1:0] out_group;
@@ -342,6 +349,11 @@ module fpi_top_gather #(
 
     assign outstanding[OUTSTANDING_WIDTH*s +: OUTSTANDING_WIDTH] = count;
 
+    // tag of a return now at the port; the bypass of ret_tag never matters
+    // here, because a return cannot arrive while its queue is empty.
+    assign next_tag[TAG_WIDTH*s +: TAG_WIDTH] = tags[TAG_WIDTH*read_next +: TAG_WIDTH];
+    assign next_seen[s] = ret_valid[s] && running;
+
     // the oldest tag is kept in its own register, so that the return cycle
     // starts from a flop rather than from the tag memory read.
     assign read_next = !ret_seen[s] ? read_pointer : (int'(read_pointer) == CREDITS - 1) ? '0 : read_pointer + 1'b1;
@@ -373,8 +385,7 @@ module fpi_top_gather #(
   // bank is dropped and its gather is issued again, which only happens when
   // a write has delayed a gather inside a slice.
   always_comb begin
-    lane_channel = 16'd0;
-    lane_slot = '0;
+    lane_slot_now = '0;
     lane_write = 4'd0;
     accepted = 4'd0;
     for (int g = 0; g < 4; g++) begin
@@ -385,11 +396,43 @@ module fpi_top_gather #(
         s = int'(channel);
         if (!lane_write[g] && ret_seen[s] && (int'(ret_tag[TAG_WIDTH*s + ENTRY_WIDTH + 2 +: 2]) == g)) begin
           lane_write[g] = 1'b1;
-          lane_channel[4*g + s] = 1'b1;
-          lane_slot[BANK_SLOTS*g + int'(ret_tag[TAG_WIDTH*s + ENTRY_WIDTH + 4 +: SLOT_WIDTH])] = 1'b1;
+          lane_slot_now[BANK_SLOTS*g + int'(ret_tag[TAG_WIDTH*s + ENTRY_WIDTH + 4 +: SLOT_WIDTH])] = 1'b1;
           accepted[s] = 1'b1;
         end
       end
+    end
+  end
+
+  // the same choice one cycle ahead, registered, so that the 256-bit lane
+  // selects in the accumulator start from flops.
+  assign next_rotation = rotation + 2'd1;
+
+  always_comb begin
+    lane_channel_next = 16'd0;
+    lane_slot_next = '0;
+    lane_write_next = 4'd0;
+    for (int g = 0; g < 4; g++) begin
+      for (int age = 0; age < 4; age++) begin
+        logic [1:0] channel;
+        int s;
+        channel = next_rotation + 2'(age);
+        s = int'(channel);
+        if (!lane_write_next[g] && next_seen[s] && (int'(next_tag[TAG_WIDTH*s + ENTRY_WIDTH + 2 +: 2]) == g)) begin
+          lane_write_next[g] = 1'b1;
+          lane_channel_next[4*g + s] = 1'b1;
+          lane_slot_next[BANK_SLOTS*g + int'(next_tag[TAG_WIDTH*s + ENTRY_WIDTH + 4 +: SLOT_WIDTH])] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_channel <= 16'd0;
+      lane_slot <= '0;
+    end else begin
+      lane_channel <= lane_channel_next;
+      lane_slot <= lane_slot_next;
     end
   end
 
@@ -519,7 +562,7 @@ module fpi_top_gather #(
           free_slot <= (int'(free_slot) == BANK_SLOTS - 1) ? '0 : free_slot + 1'b1;
         occupied <= occupied + USED_WIDTH'(alloc[g]) - USED_WIDTH'(release_slot);
         for (int j = 0; j < BANK_SLOTS; j++) begin
-          if (lane_slot[BANK_SLOTS*g + j])
+          if (lane_slot_now[BANK_SLOTS*g + j])
             partial[j] <= 1'b1;
         end
       end

@@ -133,14 +133,20 @@ module fpi_top_registers #(
   // counters
   assign count_event = {tile_active, point_sent, dense_accepted, tile_end};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+  // the increment is kept apart from the event, so that a late port
+  // handshake only selects it and does not enter the carry chain.
+  for (genvar i = 0; i < 4; i++) begin : g_counter
+    (* keep *) logic [31:0] incremented;
+
+    assign incremented = counter[32*i +: 32] + 32'd1;
+
+    always_ff @(posedge clk) begin
       if (!core_reset_n)
         counter[32*i +: 32] <= 32'd0;
       else if (clear_counters)
         counter[32*i +: 32] <= {31'd0, count_event[i]};
       else if (count_event[i])
-        counter[32*i +: 32] <= counter[32*i +: 32] + 32'd1;
+        counter[32*i +: 32] <= incremented;
     end
   end
 
