@@ -47,6 +47,8 @@ The result stream carries four beats a point, so the unit cannot run faster than
 
 The number of slots and the depth of the window were set by the cycle-level scheduler model before the RTL was written, as recorded in *Gather scheduler model on the workload tile*. The unit has 16 partial-sum slots and a window of at least three points. On the workload tile the model gives a ``dense_cycles`` of 4,335 (4.23 cycles a point) against the limit of 5,120 and 4,419 with a round trip of 9 cycles and a search latency of 30. The search alone needed 4.07 cycles a point on that tile. The figure that counts is the ``dense_cycles`` that the testbench measures on the RTL.
 
+The slots are built as four banks of four, one bank for each group of 16 channels, and each bank has a single adder lane of 16 channels of 16 bits. In cycle ``t`` slice ``s`` may only be offered a gather of group ``(t + s) mod 4``, so every gather of one neighbour still takes four cycles but uncontended returns from different slices never meet in one bank. A return that meets a busy bank, which only happens after a write has delayed a gather inside a slice, is dropped and its gather issued again. Each slice holds at most six outstanding gathers, its uncontended round trip, so its hold buffer drains after contention. A slot starts from 128 in every channel, so that a complete slot is already rounded and its upper byte is the result. An entry of the window keeps its slots until its last beat is sent, so the window has five entries, which performs like the model's window of four points released at issue. The lane choice for a return is made one cycle ahead, from the return valid at the port and the next tag of that slice's outstanding queue, and registered, so that the 256-bit selects in front of the adders start from flops. The testbench measures ``dense_cycles`` of 4,510 on the RTL.
+
 ``MULTIPLIERS`` is the parameter that moves the size of a slice most. It is planned at 16 and accepted from 8 to 16. At 16 a request returns all 16 products in one beat. At 8 a request returns two beats and the slice accepts a request at most every second cycle, so the gather throughput halves and the unit can no longer meet 5 cycles a point. The built design uses 16, and the value is readable in the ``ID`` register.
 
 Size and floorplan
@@ -65,6 +67,19 @@ Level               Copies       Estimated cells   Cell area (um2)    Starting u
 ``fpi_top`` logic   1            10,000            1,100              14% of the hub        382.9 x 191.4
 Unit                             105,000           11,550
 ==================  ===========  ================  =================  ====================  ===================
+
+The first synthesis of each level (Yosys with the flow's mapping to LVT cells and a Kogge-Stone carry map) and its placement gave the counts below, from the run recorded as *First placement of every level* in runs/. The slice is about half of its estimate, because its write queue, multipliers and registers need fewer cells than planned, and ``MULTIPLIERS`` stays at 16, which is the value in the accepted range that comes nearest 18,000 (8,158 cells at 16 against 6,021 at 8 in the first unit count). The search partition is 48% over its estimate, mainly in the weighting unit (about 15,800 cells for the products and the division steps) and the 512-bit map of cells already seen. The top's own logic is 2.8 times its estimate, because its 16 partial-sum slots of 256 bits, their return registers and the four adder lanes take about 14,700 cells. Every synthesized count is within the sign-off bound of 1.5 times the planned size that the specification's limits state (46,000 cells for the search partition, 36,000 for the slice and 20,000 for the top). The outlines follow from these counts and are fixed at RTL freeze.
+
+==================  ================  ==================  ==============  ===============================
+Level               Estimated cells   Synthesized cells   Placed cells    Die (um)
+==================  ================  ==================  ==============  ===============================
+``fpi_slice``       18,000            9,556               10,279          108.38 x 86.94
+``fpi_search``      23,000            33,936              33,272          91.75 x 185.76
+``fpi_top`` logic   10,000            27,541              30,169          391.50 x 195.75
+Unit                105,000           99,701              104,557
+==================  ================  ==================  ==============  ===============================
+
+Placed counts include taps, end caps, buffers and scan flops. Synthesized counts include the macros.
 
 Feature slice
 ^^^^^^^^^^^^^

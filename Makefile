@@ -1,0 +1,83 @@
+SHELL := /bin/bash
+BUILD := build
+OPENROAD := openroad -threads 4 -no_init -exit
+YOSYS := yosys
+PARTITIONS := fpi_search fpi_slice
+LEVELS := $(PARTITIONS) fpi_top
+
+.DEFAULT_GOAL := all
+
+# sources of each level
+SHARED_RTL := $(filter-out rtl/fpi_top% rtl/fpi_search% rtl/fpi_slice%,$(wildcard rtl/*.sv))
+RTL_fpi_search := $(SHARED_RTL) $(wildcard rtl/fpi_search*.sv)
+RTL_fpi_slice := $(SHARED_RTL) $(wildcard rtl/fpi_slice*.sv)
+RTL_fpi_top := $(wildcard rtl/*.sv)
+
+SHARED_SDC := $(filter-out constraints/fpi_top% constraints/fpi_search% constraints/fpi_slice%,$(wildcard constraints/*.sdc))
+SDC = $(SHARED_SDC) $(wildcard constraints/$(1)_*.sdc)
+SETUP = flow/setup.tcl flow/$(1)/setup.tcl
+STAMP = $(BUILD)/$(1)/stamps/$(2)
+
+# A stage runs again only when the sha256 of its inputs differs from its stamp,
+# because a fresh checkout gives every file a new date. Each stage takes the
+# stamp of the stage before it as an input.
+# $(1) level, $(2) stage, $(3) output, $(4) inputs, $(5) command
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs
+	@sums=$$(sha256sum $(4)) || exit 1; \
+	sum=$$(echo "$$sums" | sha256sum | cut -c1-64); \
+	stamp=$(call STAMP,$(1),$(2)); \
+	log=$(BUILD)/$(1)/logs/$(2).log; \
+	if [ -f $(3) ] && [ "$$sum" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+	  echo "$(2)-$(1): up to date"; \
+	else \
+	  echo "$(2)-$(1): running, log in $$log"; \
+	  rm -f $$stamp; \
+	  start=$$(date +%s); \
+	  if ! ( export LEVEL=$(1); $(5) ) > $$log 2>&1; then \
+	    tail -n 20 $$log; \
+	    echo "$(2)-$(1): failed"; \
+	    exit 1; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo $$seconds > $(BUILD)/$(1)/logs/$(2).seconds; \
+	  echo $$sum > $$stamp; \
+	  echo "$(2)-$(1): done in $$seconds s"; \
+	fi
+endef
+
+all: place-fpi_search place-fpi_slice groute-fpi_top
+
+synth-%:
+	$(call run_stage,$*,synth,$(BUILD)/$*/1_synth.v,$(RTL_$*) flow/synth.tcl $(call SETUP,$*),RTL="$(RTL_$*)" $(YOSYS) -c flow/synth.tcl)
+
+floorplan-fpi_top: abstract-fpi_search abstract-fpi_slice
+
+floorplan-%: synth-%
+	$(call run_stage,$*,floorplan,$(BUILD)/$*/2_floorplan.odb,$(call STAMP,$*,synth) $(if $(filter fpi_top,$*),$(foreach p,$(PARTITIONS),$(call STAMP,$(p),abstract))) flow/floorplan.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl $(call SETUP,$*),$(OPENROAD) flow/floorplan.tcl)
+
+gplace-%: floorplan-%
+	$(call run_stage,$*,gplace,$(BUILD)/$*/3_1_gplace.odb,$(call STAMP,$*,floorplan) flow/gplace.tcl flow/scan.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/gplace.tcl)
+
+place-%: gplace-%
+	$(call run_stage,$*,place,$(BUILD)/$*/3_place.odb,$(call STAMP,$*,gplace) flow/place.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/place.tcl)
+
+groute-fpi_top: place-fpi_top
+	$(call run_stage,fpi_top,groute,$(BUILD)/fpi_top/4_groute.odb,$(call STAMP,fpi_top,place) flow/groute.tcl flow/checks.tcl flow/report.tcl $(call SDC,fpi_top) $(call SETUP,fpi_top),$(OPENROAD) flow/groute.tcl && magick $(BUILD)/fpi_top/groute_congestion.ppm -scale 400% runs/fpi_top_west_congestion.png)
+
+# one openroad session a corner, since a view written with several corners loaded gets the slow clock-to-output
+abstract-%: place-%
+	$(call run_stage,$*,abstract,$(BUILD)/$*/abstract/$*_ff.lib,$(call STAMP,$*,place) flow/abstract.tcl $(call SDC,$*) $(call SETUP,$*),for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
+
+# eight colours keep the picture small enough to commit
+picture-%: place-%
+	$(call run_stage,$*,picture,runs/$*_placed.png,$(call STAMP,$*,place) flow/picture.tcl $(call SETUP,$*),QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl && magick $(BUILD)/$*/placed.png -colors 8 PNG8:runs/$*_placed.png)
+
+pictures: $(foreach level,$(LEVELS),picture-$(level))
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+.PHONY: all pictures
+
+-include mk/test.mk

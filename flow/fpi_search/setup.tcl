@@ -1,0 +1,5 @@
+set top_module fpi_search
+set partitions {}
+set max_routing_layer M6
+set power_layer M6
+set place_density 0.58

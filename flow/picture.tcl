@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/3_place.odb
+
+# cells and macros without the grid
+set options {}
+foreach control {Nets/Power Nets/Ground Misc/Instances/Pins} {
+  lappend options -display_option [list $control false]
+}
+
+# Standard cells are left out of the picture at coarser resolutions.
+save_image -resolution 0.2 {*}$options $build_dir/placed.png
