@@ -26,12 +26,12 @@ R5        medium    With registered readies and synchronous resets, a port still
 R6        medium    Weights rounded one by one did not sum to 256. Equal distances gave 255,        The two nearest weights are floors over the candidates that exist and the farthest  model tests, bench runs ``test=limits`` and
                     distances (1,1,2) gave 255, a constant feature of -128 came back as -127, and   gets the rest. A missing candidate gets 0.                                           ``test=vectors``
                     one real candidate with filled-in empty slots got 235.
-R7        medium    About 306 stream wires in the 12 um west channel. M4 offers 250 tracks at its   No standard cells in the west channel, stream pins on M4 and M6 over a west          top global route, runs/fpi_top_groute.rst
+R7        medium    About 306 stream wires in the 12 um west channel. M4 offers 250 tracks at its   No standard cells in the west channel, stream pins on M4 and M6 over a west          top global route, runs/west_channel.rst
                     mouth, and M4 with M6 about 328 after the routing adjustment, so the streams    margin, the clock trunk in a south margin, and a global route of the top before
                     alone filled 93% of it before power and the clock.                              the outline is fixed.
 R8        medium    With four upright 16.72 x 84 um macros side by side, only the nearest faced    Two mirrored macro pairs (MY, logic strip, R0), so every pin edge faces a logic     slice placement, floorplan check
                     the logic. The other three faced a neighbour's back 3.4 um away, and about 545  strip. The slice is at least about 87 um tall.                                       (``scripts/check_floorplan.tcl``) and
-                    wires had to cross the near macro on M6 alone.                                                                                                       runs/fpi_slice_place.rst
+                    wires had to cross the near macro on M6 alone.                                                                                                       runs/placement.rst
 R9        high      A tile's last result beat can leave while its features still load. The top      A tile ends only when its last result beat has been sent, its feature section has   bench run ``test=overlap``
                     counts write-done pulses, which carry no address, so clearing the counts at     ended and every feature write has reported done. Only then is the written state
                     that moment credits the old tile's remaining writes to the next tile, and a     cleared and the next coordinate section accepted.
