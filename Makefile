@@ -63,10 +63,10 @@ place-%: gplace-%
 	$(call run_stage,$*,place,$(BUILD)/$*/3_place.odb,$(call STAMP,$*,gplace) flow/place.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/place.tcl)
 
 cts-%: place-%
-	$(call run_stage,$*,cts,$(BUILD)/$*/4_cts.odb,$(call STAMP,$*,place) flow/cts.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,$*,cts,$(BUILD)/$*/4_cts.odb,$(call STAMP,$*,place) flow/cts.tcl flow/clock_leaves.tcl $(wildcard flow/$*/cts_trunk.tcl) flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/cts.tcl)
 
 groute-%: cts-%
-	$(call run_stage,$*,groute,$(BUILD)/$*/5_1_groute.odb,$(call STAMP,$*,cts) flow/groute.tcl $(wildcard flow/$*/groute.tcl) flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/groute.tcl $(if $(filter fpi_top,$*),&& magick $(BUILD)/fpi_top/groute_congestion.ppm -scale 400% runs/fpi_top_west_congestion.png)$(if $(filter fpi_slice,$*),&& magick $(BUILD)/fpi_slice/groute_congestion.ppm -scale 300% PNG8:runs/fpi_slice_strip_congestion.png))
+	$(call run_stage,$*,groute,$(BUILD)/$*/5_1_groute.odb,$(call STAMP,$*,cts) flow/groute.tcl flow/clock_leaves.tcl $(wildcard flow/$*/groute.tcl) flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/groute.tcl $(if $(filter fpi_top,$*),&& magick $(BUILD)/fpi_top/groute_congestion.ppm -scale 400% runs/fpi_top_west_congestion.png)$(if $(filter fpi_slice,$*),&& magick $(BUILD)/fpi_slice/groute_congestion.ppm -scale 300% PNG8:runs/fpi_slice_strip_congestion.png))
 
 route-%: groute-%
 	$(call run_stage,$*,route,$(BUILD)/$*/5_route.odb,$(call STAMP,$*,groute) flow/route.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/route.tcl)

@@ -44,8 +44,14 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
+# A level can build its own trunk first and name the nets that get a tree.
+set cts_nets {}
+if {[file exists $flow_dir/$level/cts_trunk.tcl]} {
+  source $flow_dir/$level/cts_trunk.tcl
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none \
+  {*}[expr {[llength $cts_nets] > 0 ? [list -clk_nets [join $cts_nets " "]] : {}}]
 
 # The clock wires are routed on M4 to M6 but extract closer to the platform's
 # estimate, which every later step uses.
@@ -127,70 +133,9 @@ set_propagated_clock [all_clocks]
 read_constraints $sdc_func
 estimate_parasitics -placement
 
-# slow leaves
-# A leaf whose registers see more slew than a register clock pin may is split in two
-# halves along its longer side, each behind a buffer of its own at its centre.
-proc split_slow_leaves {limit buffer_cell} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|clock_split_)} [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sinks {}
-    set worst 0.0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-      }
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $x $y $name]
-    }
-    if {!$leaf || $worst < $limit || [llength $sinks] < 4} {
-      continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set middle [expr {[llength $sinks] / 2}]
-    foreach half [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]] {
-      set sum_x 0
-      set sum_y 0
-      set pins {}
-      foreach sink $half {
-        incr sum_x [lindex $sink 0]
-        incr sum_y [lindex $sink 1]
-        lappend pins [get_pins [lindex $sink 2]]
-      }
-      set centre [list [expr {$sum_x / double([llength $half]) / $dbu}] [expr {$sum_y / double([llength $half]) / $dbu}]]
-      set name clock_split_[incr count]
-      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $centre -buffer_name $name -net_name ${name}_net
-    }
-  }
-  return $count
-}
-
-for {set round 0} {$round < 3} {incr round} {
-  set added [split_slow_leaves $clock_sink_slew $clock_split_buffer]
-  puts "slow leaves round $round: $added buffers"
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
+# slow and far leaves
+source $flow_dir/clock_leaves.tcl
+split_leaves_rounds 3 $clock_sink_slew
 
 # Delay buffers on early gated branches and leaves. A level's setup can turn
 # them off with clock_balance 0.
@@ -229,8 +174,14 @@ if {![info exists clock_balance] || $clock_balance} {
         if {![dict exists $corners ss]} {
           continue
         }
-        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
+        # A partition's registers stand behind its pin by its own mean insertion delay.
         if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+          if {[dict exists $::partition_insertion [$master getName]]} {
+            dict lappend branches [list $clock BLOCK:[$inst getName]] \
+              [expr {1e12 * [dict get $corners ss] + [dict get $::partition_insertion [$master getName]]}]
+          }
           continue
         }
         set gate [branch_of $pin]
@@ -257,6 +208,24 @@ if {![info exists clock_balance] || $clock_balance} {
     return $latest
   }
 
+  # mean of each partition's shortest and longest clock path at SS, from its view
+  set ::partition_insertion [dict create]
+  foreach partition $partitions {
+    set handle [open $project_dir/build/$partition/abstract/${partition}_ss.lib]
+    set text [read $handle]
+    close $handle
+    set paths {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 14 "no $kind in the SS view of $partition"
+      }
+      lappend paths $value
+    }
+    dict set ::partition_insertion $partition [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    puts [format "partition %s: clock paths %.1f to %.1f ps at SS" $partition {*}$paths]
+  }
+
   set delay_count 0
   set latest [latest_of [branch_latencies]]
   for {set round 0} {$round < 3} {incr round} {
@@ -268,11 +237,17 @@ if {![info exists clock_balance] || $clock_balance} {
       if {$shortfall < $branch_tolerance} {
         continue
       }
-      # The ungated registers are left to the leaf pass below.
-      if {$gate_name eq ""} {
+      # The ungated registers are left to the leaf pass below, unless a level
+      # gives them a root of their own.
+      if {[string match BLOCK:* $gate_name]} {
+        set load_pin [get_pins [string range $gate_name 6 end]/clk]
+      } elseif {$gate_name ne ""} {
+        set load_pin [get_pins $gate_name/CLK]
+      } elseif {$clock eq "clk" && [info exists clock_register_root]} {
+        set load_pin [get_pins $clock_register_root/A]
+      } else {
         continue
       }
-      set load_pin [get_pins $gate_name/CLK]
       set buffers [expr {max(1, round($shortfall / $delay_buffer_ps))}]
       for {set count 0} {$count < $buffers} {incr count} {
         set name clock_delay_[incr delay_count]

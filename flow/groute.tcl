@@ -34,6 +34,12 @@ write_db $build_dir/5_1_groute_first.odb
 # minutes on a slice after hold repair had moved 5,000 um of cells. Further
 # rounds made the slack swing, since each legalization stretched other nets.
 estimate_parasitics -global_routing
+# clock leaves that the routed estimate finds slow
+# The legalizer must be set up before insert_buffer places a cell, or it
+# stops on a division by zero.
+source $flow_dir/clock_leaves.tcl
+detailed_placement
+split_leaves_rounds 2 $clock_sink_slew_routed global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -65,9 +65,16 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # A register clock pin may see at most 60 ps of slew at TT, about 75 ps at SS.
+# Leaves are split above 50 ps at SS on the placement estimate, which read a
+# slice's leaf at 54 ps where its extracted route gave 197 ps at TT, and above
+# 55 ps on the global route's estimate, or where a sink lies over 45 um from
+# its leaf buffer. A limit of 30 um and 45 ps split a quarter of the slice's
+# leaves, and its global route overflowed.
 set clock_cluster_size 10
 set clock_cluster_diameter 25
-set clock_sink_slew 55
+set clock_sink_slew 50
+set clock_sink_slew_routed 55
+set clock_leaf_reach 45
 set clock_split_buffer BUFx8_ASAP7_75t_L
 set clock_gate_cell ICGx3_ASAP7_75t_L
 set delay_buffer_cell BUFx2_ASAP7_75t_L
