@@ -70,3 +70,23 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "the synchronizers' flops take no scan cell, so in shift both resets still reach only their synchronizers"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+  "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+  "s_axil_wdata[1]", "s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]",
+  "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[13]",
+  "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]",
+  "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+  "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+  "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+  "s_axil_wdata[30]", "s_axil_wdata[31]"
+]
+reason = "registers sit at word addresses and every write is a full word, so the address's two low bits and the write strobes are ignored; the only written fields are CLEAR_COUNTERS (CONTROL bit 0) and the write-one-to-clear bits 12 to 8 of STATUS, so the other data bits are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every response is OKAY, so both response fields are tied to 0"
