@@ -33,23 +33,26 @@ write_db $build_dir/5_1_groute_first.odb
 # The route is not incremental, because the incremental route took over 20
 # minutes on a slice after hold repair had moved 5,000 um of cells. Further
 # rounds made the slack swing, since each legalization stretched other nets.
-estimate_parasitics -global_routing
-# clock leaves that the routed estimate finds slow
-# The legalizer must be set up before insert_buffer places a cell, or it
-# stops on a division by zero.
-source $flow_dir/clock_leaves.tcl
-detailed_placement
-split_leaves_rounds 2 $clock_sink_slew_routed global_routing
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-set total_overflow [route_globally groute_congestion_repaired.rpt]
-estimate_parasitics -global_routing
+# A level can leave this repair to sign-off with groute_repair 0.
+if {![info exists groute_repair] || $groute_repair} {
+  estimate_parasitics -global_routing
+  # clock leaves that the routed estimate finds slow
+  # The legalizer must be set up before insert_buffer places a cell, or it
+  # stops on a division by zero.
+  source $flow_dir/clock_leaves.tcl
+  detailed_placement
+  split_leaves_rounds 2 $clock_sink_slew_routed global_routing
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement
+  set total_overflow [route_globally groute_congestion_repaired.rpt]
+  estimate_parasitics -global_routing
+}
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30

@@ -3,3 +3,8 @@ set partitions {fpi_search fpi_slice}
 set max_routing_layer M7
 set power_layer M7
 set place_density 0.60
+
+# The top's setup repair on the global route's estimate made no first round in
+# 25 minutes (2,399 endpoints, -376.7 ps), so the top is routed as its first
+# global route left it and its misses are read at sign-off.
+set groute_repair 0
