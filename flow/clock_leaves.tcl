@@ -17,6 +17,58 @@ proc leaf_reach {driver sinks} {
   return $reach
 }
 
+# Far leaves
+# The tree builder's last branch buffers stand at the taps of its H-tree, and
+# on a gated net they drive the registers themselves, up to 44 um away. The
+# placement and global-route estimates gave such a slice leaf under 55 ps of
+# slew, where the extracted route gave 140 ps at TT. Each such buffer is moved
+# to the centre of its sinks, which adds no cell.
+proc relocate_far_leaves {reach_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[regexp {^(BUF|ICG)} [$master getName]] || [$master isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y]
+    }
+    if {!$leaf || [llength $sinks] == 0 || [leaf_reach $inst $sinks] <= $reach_limit * $dbu} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    incr moved
+  }
+  puts "far leaves: $moved buffers moved to their sinks"
+  return $moved
+}
+
 proc insert_leaf_buffer {sinks buffer_cell count_name} {
   upvar $count_name count
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

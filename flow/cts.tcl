@@ -135,6 +135,11 @@ estimate_parasitics -placement
 
 # slow and far leaves
 source $flow_dir/clock_leaves.tcl
+set clock_leaf_move 20
+if {[relocate_far_leaves $clock_leaf_move] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 split_leaves_rounds 3 $clock_sink_slew
 
 # Delay buffers on early gated branches and leaves. A level's setup can turn
