@@ -18,8 +18,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros: M4 supply bars under their own M5 columns
-define_pdn_grid -name memories -macro -cells {fakeram7_64x21 fakeram7_256x34} -voltage_domains CORE \
+# A grid table draws about 5 mA of each supply, all of it through the one M6 pair
+# across its middle, so its columns are wider and twice as dense as the banks'.
+define_pdn_grid -name tables -macro -cells fakeram7_64x21 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_stripe -grid tables -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.4
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+
+define_pdn_grid -name banks -macro -cells fakeram7_256x34 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

@@ -7,7 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# The offset puts a column pair just inside the west end of each strip and of the
+# logic rows, which keeps every rail within 2.7 um of a column. At 1.5 a strip's
+# rails ran up to 5 um to their only pair, and a clock buffer there dropped 1.1%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.5
 # M6 is kept sparse, because the far pair's buses cross the near pair on it. The
 # pitch is fitted so that the outer pairs lie a micron inside the core's edges.
 set core_box [[ord::get_db_block] getCoreArea]
