@@ -17,6 +17,39 @@ proc leaf_reach {driver sinks} {
   return $reach
 }
 
+# The sinks of a leaf buffer as {x y pin}, or none where it drives a buffer, a
+# clock gate or a partition. The tree builder's dummy loads drive nothing and
+# are no sinks.
+proc leaf_sinks {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[regexp {^(BUF|ICG)} [$master getName]]} {
+      return {}
+    }
+    if {[$master isBlock] && ![string match {fakeram*} [$master getName]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $sinks
+}
+
 # Far leaves
 # The tree builder's last branch buffers stand at the taps of its H-tree, and
 # on a gated net they drive the registers themselves, up to 44 um away. The
@@ -31,29 +64,8 @@ proc relocate_far_leaves {reach_limit} {
     if {![regexp {^clkbuf_} [$inst getName]]} {
       continue
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      set output [[$iterm getInst] findITerm Y]
-      if {$output ne "NULL" && [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {[regexp {^(BUF|ICG)} [$master getName]] || [$master isBlock]} {
-        set leaf 0
-        break
-      }
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $x $y]
-    }
-    if {!$leaf || [llength $sinks] == 0 || [leaf_reach $inst $sinks] <= $reach_limit * $dbu} {
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks] == 0 || [leaf_reach $inst $sinks] <= $reach_limit * $dbu} {
       continue
     }
     set sum_x 0
@@ -97,40 +109,13 @@ proc split_slow_leaves {limit reach_limit buffer_cell} {
     if {![regexp {^(clkbuf_|clock_split_|clock_delay_|macro_clock_)} [$inst getName]]} {
       continue
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks] == 0} {
       continue
     }
-    set sinks {}
     set worst 0.0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      # the tree builder's dummy loads drive nothing
-      set output [[$iterm getInst] findITerm Y]
-      if {$output ne "NULL" && [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {[string match {BUF*} [$master getName]] || [string match {ICG*} [$master getName]]} {
-        set leaf 0
-      }
-      # a partition's clock pin drives its own tree
-      if {[$master isBlock] && ![string match {fakeram*} [$master getName]]} {
-        set leaf 0
-      }
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend sinks [list $x $y $name]
-    }
-    if {!$leaf || [llength $sinks] == 0} {
-      continue
+    foreach sink $sinks {
+      set worst [expr {max($worst, [get_property [get_pins [lindex $sink 2]] slew_max])}]
     }
     set reach [expr {[leaf_reach $inst $sinks] / double($dbu)}]
     if {$worst < $limit && $reach <= $reach_limit} {
