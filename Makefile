@@ -71,6 +71,11 @@ groute-%: cts-%
 route-%: groute-%
 	$(call run_stage,$*,route,$(BUILD)/$*/5_route.odb,$(call STAMP,$*,groute) flow/route.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),$(OPENROAD) flow/route.tcl)
 
+# The routed block is extracted in an openroad session of its own, ahead of the
+# first round of repair. The second round starts from the first one's extraction.
+eco-%: route-%
+	$(call run_stage,$*,eco,$(BUILD)/$*/5_2_eco.odb,$(call STAMP,$*,route) flow/eco.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco.tcl && ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+
 # one openroad session a corner, since a view written with several corners loaded gets the slow clock-to-output
 abstract-%: final-%
 	$(call run_stage,$*,abstract,$(BUILD)/$*/abstract/$*_ff.lib,$(call STAMP,$*,final) flow/abstract.tcl $(call SDC,$*) $(call SETUP,$*),for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)

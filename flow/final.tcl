@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
 
-read_stage $build_dir/5_route.odb {ss}
+read_stage $build_dir/5_2_eco.odb {ss}
 
 # fill
 # Decaps go into every gap they fit and the fillers close the rest, because the

@@ -2,8 +2,8 @@
 # The top's GDS takes in each partition's own.
 final-fpi_top: $(foreach partition,$(PARTITIONS),final-$(partition))
 
-final-%: route-%
-	$(call run_stage,$*,final,$(BUILD)/$*/6_final.gds,$(call STAMP,$*,route) $(if $(filter fpi_top,$*),$(foreach partition,$(PARTITIONS),$(call STAMP,$(partition),final))) flow/final.tcl flow/gds.py flow/checks.tcl $(call SETUP,$*),$(OPENROAD) flow/final.tcl)
+final-%: eco-%
+	$(call run_stage,$*,final,$(BUILD)/$*/6_final.gds,$(call STAMP,$*,eco) $(if $(filter fpi_top,$*),$(foreach partition,$(PARTITIONS),$(call STAMP,$(partition),final))) flow/final.tcl flow/gds.py flow/checks.tcl $(call SETUP,$*),$(OPENROAD) flow/final.tcl)
 
 # The merge is run again without the technology LEF, whose vias the signal
 # routes use, and without the RVT cells' GDS. Each run must fail.
