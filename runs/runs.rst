@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the SS corner with 5% derate and 28 ps uncertainty, from the level's own SDC in mode ``func``; up to placement with ideal clocks, after the tree with propagated clocks, and in the sign-off rows from ``signoff run`` on the extracted layout. Hold is the worst of SS, TT and FF. The rows up to the scheduler model come from commit 7139d4b, the later ones from the flow of commit 0d04ba1 or the change that its record names.
+One row for each run that decided something. Slack is setup at the SS corner with 5% derate and 28 ps uncertainty, from the level's own SDC in mode ``func``; up to placement with ideal clocks, after the tree with propagated clocks, and in the sign-off rows from ``signoff run`` on the extracted layout. Hold is the worst of SS, TT and FF. The rows up to the scheduler model come from commit 7139d4b, the later ones from the flow of commit 0d04ba1 or the change that their record names. In the sign-off rows area is the cell area of the final layout, without macros, fill, taps and end caps.
 
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 Run                        Level       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Area (um2)  Record
@@ -21,6 +21,11 @@ first routed slice         fpi_slice   sign-off       -5.7      -7.5      +4.7  
 slice, no branch delays    fpi_slice   sign-off       -179.5    n/a       -35.4    0         0        1,840.9     partitions_routed.rst
 search                     fpi_search  sign-off       +10.4     0         +1.0     0         0        5,697.3     partitions_routed.rst
 slice, branch delays       fpi_slice   global route   n/a       n/a       n/a      5,344     n/a      n/a         partitions_routed.rst
+slice, leaves on slew      fpi_slice   sign-off       -125.0    -1,676    -23.4    0         0        1,860.5     partitions_clock_leaves.rst
+slice, far leaves moved    fpi_slice   sign-off       -82.4     -457.9    -9.7     0         0        1,833.8     partitions_clock_leaves.rst
+search, leaves on slew     fpi_search  sign-off       +12.3     0         +0.4     0         0        5,699.2     partitions_clock_leaves.rst
+slice, post-route repair   fpi_slice   sign-off       +14.8     0         +9.8     0         0        1,882.4     post_route_repair.rst
+top, own trunk             fpi_top     sign-off       -550.8    -377,600  -456.9   0         0        6,266.7     top_routed.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.

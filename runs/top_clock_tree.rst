@@ -1,38 +1,51 @@
 Clock tree of the top
 =====================
 
-The top's tree was built by ``flow/cts.tcl`` on the placed top, whose partitions are the routed abstracts of commit 0d04ba1. The tree builder takes each partition's insertion delay from its timing view (``max_clock_tree_path``, 294 ps at SS for the slice) and balances the top's registers against it. Latencies are at SS with placement parasitics, as ``report_clock_latency`` and the tree stage give them.
+The top's tree is built by ``flow/cts.tcl`` with the hook ``flow/fpi_top/cts_trunk.tcl``. Latencies below are at SS with placement parasitics, as the tree stage and ``report_clock_latency`` give them, unless a line says otherwise.
 
-Trees tried
------------
+Tree builder alone
+------------------
 
-The clock enters at the southwest corner. Before the tree, placement's electrical repair had already buffered the 200 um from the port to the die's centre with three ``BUFx6f`` and ``BUFx12f`` wire buffers, and the tree's root buffer was reached at 212 ps.
+The first trees were left to the tree builder, on the partitions' routed abstracts of commit 0d04ba1. The clock enters at the southwest corner. The root buffer was reached at 212 ps, the clock gates were leaves of the register tree at 535 to 715 ps, and the gated registers stood at 700 to 935 ps. The partitions' pins were reached at 342 to 379 ps, so their registers stood near 640 ps. With branch and leaf delays the tree missed setup by 296 ps at the clock-gate enables and left 5,798 hold endpoints up to 511 ps short at FF, whose repair did not end in 20 minutes.
 
-A first trial of the tree alone, with the partitions' delay buffers on and the partitions' clock pins wrongly counted as leaves, reached the partitions' pins at about 400 ps (``u_search/clk`` 399.5 ps, four of its buffers added by that leaf pass), so the partitions' registers stood at about 660 to 700 ps, and the top's own registers ranged from 640 to 935 ps::
+A sign-off run of that top, routed with hold repair off in a build outside ``build/``, on the partitions of commit 0d04ba1, passed DRC (0 judged markers), LVS, routing, antenna, the grid and IR (0.63% against 2%), and failed setup (-513.1 ps at SS), hold (-290.1 ps), clock slew (221.97 ps at 34 pins), port skew (134 of 753 port registers) and electrical slew (64 pins, on wire buffers of the long nets).
 
-   Clock clk
-    399.54         network latency u_search/clk
-            935.19 network latency u_accumulate.g_lane[0].g_slot[3].sum[114]$_DFF_P_/CLK
-    205.40    0.00 internal clock latency
-   ---------------
-    604.94  935.19 latency
+Trunk and groups
+----------------
 
-The pins are no longer counted. The two full runs of the tree stage then gave:
+The hook builds the trunk itself: six ``BUFx16f`` about 50 um apart along the south margin and up the hub. Its root drives three kinds of load:
 
-=====================================  =====================  =====================
-Figure after the tree                  without delay buffers  with delay buffers
-=====================================  =====================  =====================
-Setup WNS at SS (ps)                   -360.7                 -296.4
-Failing setup endpoints                1,027                  1,032
-Hold endpoints short at FF             6,371                  5,798
-Worst hold slack at FF (ps)            -524.9                 -511.3
-=====================================  =====================  =====================
+========================  ===================================================  ====================
+Load                      How it is reached                                    Tree
+========================  ===================================================  ====================
+Slice clock pins          one buffer each, 3 um outside the slice's edge       none
+Search clock pin          a chain of three buffers along the middle channel    none
+65 clock gates            a group root at the centre of the gates              tree builder
+741 other registers       a group root at the centre of the registers          tree builder
+========================  ===================================================  ====================
 
-The worst setup endpoint of both is the enable of ``u_accumulate.u_result_gate``. With the delays, the targets were 730 ps for ``clk`` and 796 ps for ``axil_clk`` (the divided clock counts from ``clk`` through its divider), and 157 leaves were still short after four rounds. Without them, 2,260 of the hold misses were over 30 ps on ``D`` pins of ``clk`` registers, the spread of the top's own branches. One hold path of the tree with delays shows the cause: a leaf of ``u_accumulate.g_lane[2].g_slot[1]`` was reached through a 155.9 ps stage, the wire from its branch buffer, while the launching register of ``u_gather`` sat behind an ungated leaf at 383 ps.
+Each group root is given to ``clock_tree_synthesis -clk_nets`` with every gated net and the clock mux's output net. The tree builder skips a net whose driver is one of its own buffer cells inserted for timing (``CTS-0105``), so the group roots are marked as netlist cells. On the placed top with the same abstracts, the partitions' pins were then reached at 294 to 362 ps before any balance, against 363 to 479 ps when the tree builder built a tree for the five pins itself.
 
-Hold repair of these 5,800 endpoints had not ended after 20 minutes, so the top is now built with hold left to sign-off (``hold_margin`` -1000 in ``flow/fpi_top/setup.tcl``). This keeps every hold miss of the top in its sign-off run.
+The branch balance then counts each partition's registers at its pin's latency plus the mean of the shortest and longest clock paths in its SS view (196.2 to 295.4 ps for the slice, 213.8 to 286.3 ps for the search partition), and delays the early branches, the register group's root and the partitions' pins towards the latest branch.
+
+The run of commit 60405dc
+-------------------------
+
+=====================================  =====================  ==========================
+Figure after the tree stage            tree builder alone     trunk and groups
+=====================================  =====================  ==========================
+Root reached (ps)                      212                    211.8
+Partition pins (ps)                    342 to 379             399.5 to 412.3, balanced
+Branch target, ``clk`` (ps)            730.0                  624.8
+Latency, ``clk`` registers (ps)        640 to 935             346.7 to 804.1
+Hold endpoints short before repair     5,798 (repair off)     3,058, worst -579.0 ps
+Hold buffers                           none                   7,219
+Setup WNS after repair (ps)            -282                   -185.7
+=====================================  =====================  ==========================
+
+The worst hold endpoint before repair was the scan input of ``u_registers.s_axil_rdata[24]``, in the divided domain, whose clock reaches it through the divider at 523 to 883 ps of source latency. Hold repair pushed that path's setup to -1,260.5 ps, which setup repair then took back to -185.7 ps. The worst setup paths after the tree run from the input ``m_result_tready`` to the clock-gate enables of ``u_gather``, whose gates are clocked ahead of the registers that the port budget refers to.
 
 Open
 ----
 
-The top's insertion delay of 700 ps and more is over the 595 ps that the flat measure allows, and it comes from three places: the unbuffered trunk from the corner pin to the centre (212 ps), the macro tree that reaches the partitions at 400 ps, and the deep branches behind the top's clock gates, whose enables then miss setup by up to 360 ps. The next tree should start with a trunk of its own from the pin (``clock_tree_synthesis -clk_nets`` on the tap nets), reach the partitions' pins early enough that their registers meet the top's, and clone the clock gates of the 256-bit slots so that each gate drives a short branch.
+The ``clk`` registers still spread from 346.7 to 804.1 ps (457 ps of setup skew in the tree stage's report): the leaf pass raised 703 of 807 leaves towards a 661 ps target in four rounds and did not converge. The flat insertion delay and skew are measured by ``make check-clock-tree`` on the top's sign-off run; see the README for the figures. A later change moves each far leaf buffer to the centre of its registers (``relocate_far_leaves`` in ``flow/clock_leaves.tcl``); it was judged on the slice only, and the top has not been rebuilt with it.
