@@ -19,6 +19,14 @@ far leaf buffers moved                  0            -66.8        -82.4         
 
 The global-route overflow is that after the stage's repair, except with the delay buffers, where the first route already overflowed.
 
+The lines of the slice's run of commit 60405dc, whose partition the top uses::
+
+   fail setup/func/SS: -0.125 ns (at least 0), read_data[122]$_DFF_P_/QN to u_products.products[252]$_DFF_P_/D; 47 of 4141 endpoints miss
+   fail hold/func/FF: -0.023351 ns (at least 0), u_write_queue.g_slot[1].slot[60]$_DFF_P_/QN to u_write_queue.g_slot[1].slot[42]$_DFF_P_/SI; 25 of 4141 endpoints miss
+   fail slew/func/TT: 140.01 ps (at most 60), u_write_queue.g_slot[1].slot[42]$_DFF_P_/CLK; 57 of 1786 pins over
+   fail slew/func/SS: 65 pins over; worst _09357_/C1 0.4214 ns (at most 0.32)
+   fail drop/VSS: 1.0806 % (at most 1), 7.56 mV at delaybuf_5_clk (63.612, 63.99)
+
 Splitting on reach gave 58 leaves a buffer pair each (116 buffers) once the dummy loads no longer hid them, and the global route after repair overflowed in the bank strips. Moving each far leaf buffer (over 20 um from any of its registers) to the centre of its registers adds no cell, and the slice's global route fell from 151,057 to 140,098 um before repair. The last build passed every clock check: skew 45.5 ps, clock slew 41.8 ps at TT, port skew 21.0 ps. Its lines::
 
    fail setup/func/SS: -0.082438 ns (at least 0), read_data[76]$_DFF_P_/QN to u_products.products[159]$_DFF_P_/D; 15 of 4141 endpoints miss
