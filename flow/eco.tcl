@@ -259,7 +259,7 @@ step_done global_route
 # the repair did not touch. That net loses its wires too, and the route is run
 # again.
 set route_arguments [list \
-  -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+  -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1]
 file delete $report_dir/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -295,13 +295,46 @@ check_antennas -report_file $report_dir/eco_antennas.txt
 step_done antennas
 
 # the router's own count of violations left
-if {![file exists $report_dir/eco_drc.rpt]} {
-  utl::error FLW 25 "eco: the router wrote no report of its violations"
+proc router_violations {} {
+  global report_dir
+  if {![file exists $report_dir/eco_drc.rpt]} {
+    utl::error FLW 25 "eco: the router wrote no report of its violations"
+  }
+  set handle [open $report_dir/eco_drc.rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
 }
-set handle [open $report_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+set violations [router_violations]
 puts "eco: $violations violations left by the router"
+
+# full route
+# The slice's repaired block kept 112 violations (cut spacing on V5 over its
+# memories, shorts on M2 and M3) through 60 iterations of the incremental route,
+# and as many when routed again from its guides. Every signal and clock wire is
+# then taken off and the block routed globally and in detail from the start,
+# as in the route stage.
+if {$violations > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: every wire taken off ($destroyed nets), routed again from the start"
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/eco_congestion_full.rpt
+  file delete $report_dir/eco_drc.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  for {set repairs 0} {$repairs < 3 && [check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {incr repairs} {
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  }
+  set violations [router_violations]
+  puts "eco: $violations violations left by the router after the full route"
+  step_done full_route
+}
 if {$violations > 0} {
   utl::error FLW 22 "eco: $violations router violations left, listed in $report_dir/eco_drc.rpt"
 }
