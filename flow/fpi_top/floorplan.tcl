@@ -89,6 +89,15 @@ foreach box [list $channel_box $margin_box] {
   clear_rows {*}$box
 }
 
+# mouth of the east channel
+# The search partition's traffic leaves the hub between the eastern slices. Cells
+# placed at the channel's mouth took its M2 and M4 tracks, and 75 nets that cross
+# it were routed 300 um round the south margin, so the mouth holds no cells.
+set mouth_west [expr {[[[$block findInst u_slice3] getBBox] xMin] / double($dbu)}]
+set mouth_box [list $mouth_west $channel_south [expr {$mouth_west + $east_mouth_length}] $channel_north]
+create_blockage -region $mouth_box
+clear_rows {*}$mouth_box
+
 # stream pins
 # Dense and load streams on M4 and the result stream on M6, each centred on the west
 # channel, so they spill over the margin by a few microns at most.

@@ -8,3 +8,6 @@ set place_density 0.60
 # 25 minutes (2,399 endpoints, -376.7 ps), so the top is routed as its first
 # global route left it and its misses are read at sign-off.
 set groute_repair 0
+
+# cell-free length of the east channel from the hub
+set east_mouth_length 30.0
