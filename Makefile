@@ -73,8 +73,15 @@ route-%: groute-%
 
 # The routed block is extracted in an openroad session of its own, ahead of the
 # first round of repair. The second round starts from the first one's extraction.
+# A round that leaves router violations writes its block unrouted, and a new
+# session routes it from the start.
 eco-%: route-%
-	$(call run_stage,$*,eco,$(BUILD)/$*/5_2_eco.odb,$(call STAMP,$*,route) flow/eco.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco.tcl && ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,$*,eco,$(BUILD)/$*/5_2_eco.odb,$(call STAMP,$*,route) flow/eco.tcl flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),\
+	  ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && \
+	  for round in 1 2; do \
+	    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+	    if [ -f $(BUILD)/$*/5_2_eco_unrouted.odb ]; then ECO_ROUND=$$round ECO_FULL_ROUTE=1 $(OPENROAD) flow/eco.tcl || exit 1; fi; \
+	  done)
 
 # one openroad session a corner, since a view written with several corners loaded gets the slow clock-to-output
 abstract-%: final-%

@@ -28,7 +28,28 @@ Wire length                            128,449 um             130,941 um
 
 Round 1 changed 516 cells and rerouted 1,064 nets in 545 s; round 2 changed 37 cells and 100 nets in 463 s. Each detailed route cost about 6.5 minutes at 4 threads, because the router's first passes cover the whole die whatever the change. A run with ``-droute_end_iter 1`` stopped the stage with ``FLW-0022`` (239 violations left) and left ``5_2_eco.odb`` untouched.
 
+Violations that the incremental route keeps
+-------------------------------------------
+
+On the slice built with the moved leaves and the new grid (flow of commit 5fc176a), round 1 resized or added 189 cells and routed 439 nets again. The detailed route stopped on ``DRT-1231`` at ``u_products.products[192]$_DFF_P_/SE``, and after the retry it held 112 violations through 60 iterations: 39 cut-spacing violations on V5 over the memories, 35 shorts and 14 spacing violations on M2 and M3, and 24 end-of-line violations. Most lay on the nets of new buffers that ``repair_design`` had put on long nets across a memory pair (``load_slew4178``, ``wire4180`` and ``wire4190``). Taking every wire off and routing globally and in detail from the start in the same session left the same 112. The same placement, read into a new session and routed from the start, ended with 0 violations in 8 minutes.
+
+The stage now stops the incremental route after 20 iterations. A round that leaves violations writes ``5_2_eco_unrouted.odb`` and ends, and ``make`` runs a session with ``ECO_FULL_ROUTE=1`` that routes that block from the start and finishes the round.
+
+==========================================  =======================================
+Round on the slice in ``build/``            Result
+==========================================  =======================================
+Round 1, before repair                      setup -68.6 ps at SS (11 ends), hold
+                                            -4.0 ps at FF (9 ends)
+Round 1, incremental route                  112 violations after 363 s
+Round 1, full route in a new session        0 violations in 323 s, setup -29.9 ps
+                                            at SS (2 ends)
+Round 2, incremental route                  80 cells, 171 nets, 0 violations in
+                                            142 s, no miss at SS, TT or FF
+==========================================  =======================================
+
+The figures are the stage's own, on its extraction. The search partition's round 1 changed 159 cells, routed with 0 violations, and ended with no miss.
+
 Not run
 -------
 
-The stage has not run on the slice or search builds in ``build/``, nor on the top, and none of them was built through it. The retry after ``DRT-1231`` never triggered, and the freeing of locked cells within 5 um of a new cell that finds no site has not run at that radius.
+The freeing of locked cells within 5 um of a new cell that finds no site has not triggered on either partition.
