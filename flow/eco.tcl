@@ -208,6 +208,12 @@ if {!$full_route} {
       break
     }
     set stuck [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $placement_log]
+    # The top's second round placed 17 buffers that found no site, so a later
+    # round that cannot legalize leaves the block of the round before it.
+    if {($attempt >= 3 || [llength $stuck] == 0) && $round > 1} {
+      puts "eco: round $round failed in legalization ($message), the block of round [expr {$round - 1}] stands"
+      exit
+    }
     if {$attempt >= 3 || [llength $stuck] == 0} {
       utl::error FLW 24 "eco: legalization failed: $message"
     }
