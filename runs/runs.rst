@@ -26,6 +26,10 @@ slice, far leaves moved    fpi_slice   sign-off       -82.4     -457.9    -9.7  
 search, leaves on slew     fpi_search  sign-off       +12.3     0         +0.4     0         0        5,699.2     partitions_clock_leaves.rst
 slice, post-route repair   fpi_slice   sign-off       +14.8     0         +9.8     0         0        1,882.4     post_route_repair.rst
 top, own trunk             fpi_top     sign-off       -550.8    -377,600  -456.9   0         0        6,266.7     top_routed.rst
+top, east mouth (trial)    fpi_top     global route   n/a       n/a       n/a      0         n/a      n/a         top_east_channel.rst
+slice, flow of cae6177     fpi_slice   sign-off       +10.6     0         +10.0    0         0        1,819.0     post_route_repair.rst
+search, flow of cae6177    fpi_search  sign-off       +27.7     0         +6.4     0         0        5,762.8     post_route_repair.rst
+top, flow of cae6177       fpi_top     sign-off       -185.0    -22,830   -130.9   0         50       6,413.0     top_routed.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.

@@ -25,3 +25,17 @@ fpi_slice,setup_slack_ns,0.010613
 fpi_slice,synth_cells,9552
 fpi_slice,timed_endpoints,8810
 fpi_slice,wire_length_um,121490
+fpi_top,bench_dense_cycles,4510
+fpi_top,cell_area_um2,6413.01
+fpi_top,core_area_um2,73393.4
+fpi_top,die_area_um2,74954.2
+fpi_top,excepted_endpoints,20
+fpi_top,exceptions,6
+fpi_top,hold_slack_ns,-0.130885
+fpi_top,max_delays_ns,0.937
+fpi_top,period_ns,0.937
+fpi_top,power_mw,187.534
+fpi_top,setup_slack_ns,-0.184987
+fpi_top,synth_cells,27536
+fpi_top,timed_endpoints,31010
+fpi_top,wire_length_um,499474

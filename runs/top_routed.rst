@@ -55,3 +55,49 @@ Cause and next step
 -------------------
 
 The setup misses come from the top's own tree. Its ``u_gather`` tag registers are clocked at up to 957 ps while the registers that feed them stand near 570 ps, and the global route's repair round, which would have taken up part of it, was skipped after it made no first round in 25 minutes. Hold in shift mode runs from the divided domain's registers into ``u_gather`` scan chains. The top's IR drop is worst over the search partition. The earlier top, on the partitions of commit 0d04ba1, read 0.63%; the cause of the rise has not been found. The next build of the top should take the far-leaf move and the post-route repair stage, and balance the ``u_gather`` branches before the leaf pass.
+
+The build of commit cae6177
+---------------------------
+
+The partitions were rebuilt with the moved far leaves, the new grids and the post-route repair stage, and both end their whole runs SIGNOFF PASS. The top was then built on them by ``make final-fpi_top`` at 8 threads, with the east channel's mouth cleared (*Mouth of the top's east channel*). Round 1 of the post-route repair routed clean, and round 2 stopped in legalization (``DPL-0036`` on 17 buffers that ``repair_design`` had placed, after 151 locked cells around 34 others were freed), so ``make`` ended at the stage ``eco`` with no stamp. The final stage was run on round 1's database with ``openroad flow/final.tcl``, and the whole run with ``signoff run signoff/fpi_top.toml --record``.
+
+========================================  ==========================
+Stage                                     Time, 8 threads
+========================================  ==========================
+Clock tree, with setup and hold repair    1,628 s
+Global route (no repair round)            72 s, no overflow
+Detailed route and antennas               1,169 s, 0 violations
+Post-route repair, round 1                1,856 s, 0 violations
+Whole sign-off run, 10 jobs               about 14 minutes
+========================================  ==========================
+
+``scripts/route_detours.py`` found no net on the global route with more than 100 um of detour (12 over 50 um). Round 1 of the repair took setup at SS from -163.3 ps at 1,484 endpoints to -35.1 ps at 483 on its own extraction, and the pins over the slew limit from 112 to 54. Its hold figures, -368.4 ps at FF on 34 endpoints, are read with ``test_mode`` and ``scan_en`` free and are not seen in either mode at sign-off.
+
+The run ends SIGNOFF FAIL: 23 checks pass, DRC fails, and slack, clocks, electrical and IR are open. The lines::
+
+   fail setup/func/SS: -0.18499 ns (at least 0), s_load_tuser to u_load.u_buffer.head_data[128]$_DFF_P_/D; 386 of 15299 endpoints miss
+   fail output_setup/func/SS: -0.16256 ns (at least 0), u_accumulate.result_data[38]$_DFF_P_/QN to m_result_tdata[38]; 16 of 202 endpoints miss
+   fail hold/func/SS: -0.12649 ns (at least 0), scan_in[0] to u_registers.s_axil_rdata[19]$_SDFFCE_PP0P_/SI; 1 of 15298 endpoints miss
+   fail output_hold/shift/SS: -0.13089 ns (at least 0), u_registers.s_axil_rdata[31]$_SDFFCE_PP0P_/QN to s_axil_rdata[31]; 37 of 202 endpoints miss
+   fail port_skew/func/SS/clk: 0.047741 ns (at most 0.04685), u_accumulate.result_data[48]$_DFF_P_/CLK at 0.5101, mean 0.5578; 4 of 753 port registers over
+   fail slew/func/TT: 77.816 ps (at most 60), u_accumulate.g_return[1].products[156]$_DFF_P_/CLK; 2 of 7258 pins over
+   fail slew/func/SS: 54 pins over; worst u_accumulate.result_data[26]$_DFF_P_/SE 0.742 ns (at most 0.32)
+   fail drop/VDD: 2.5903 % (at most 2), 18.1 mV at u_search (345.062, 86.256)
+   fail rule/M4.W.3: 50 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (341.02, 78.91) in fpi_top
+
+=====================================  ======================  ======================
+Figure, whole sign-off run             flow of 029044e         flow of cae6177
+=====================================  ======================  ======================
+Setup, SS                              -550.8 ps, 2,607 ends   -185.0 ps, 386 ends
+Hold, worst of modes and corners       -456.9 ps (shift)       -130.9 ps (shift,
+                                                               output ports)
+Clock slew at registers, TT            116.5 ps, 29 pins       77.8 ps, 2 pins
+Port registers over the skew limit     42                      4
+Pins over the slew limit, SS           308                     54
+IR drop, VDD                           2.581%                  2.590%
+DRC                                    clean                   50 M4.W.3 markers
+Levels check                           open                    passes
+=====================================  ======================  ======================
+
+The M4.W.3 markers lie over the grid tables of the search partition, whose macro grid became 0.216 um columns at a 1.08 um pitch in commit 7683514. The search partition's own run drew 36 of its 171 DRC windows and none of them held these shapes. The IR drop over the search partition did not change with that partition's new grid (0.67% on its own). That points at the way the top feeds it, which has not been checked. Both stay open in ``signoff/pending``.
+
