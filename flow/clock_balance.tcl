@@ -9,7 +9,7 @@ proc driver_of_net {net} {
 
 # A level's trunk can name roots of their own branches, clocks balanced against
 # another one, and the clock mux whose output starts such a clock's tree.
-foreach name {clock_branch_roots clock_balance_masters clock_mux_outputs} {
+foreach name {clock_branch_roots clock_balance_masters clock_mux_outputs clock_leaf_skip} {
   if {![info exists ::$name]} {
     set ::$name {}
   }
@@ -255,8 +255,18 @@ proc leaf_latencies {} {
   set leaves [dict create]
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
-      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [$inst getMaster]
       if {![dict exists $corners ss] || [$master isBlock] && ![string match fakeram* [$master getName]]} {
+        continue
+      }
+      set skipped 0
+      foreach pattern $::clock_leaf_skip {
+        if {[string match $pattern [$inst getName]]} {
+          set skipped 1
+        }
+      }
+      if {$skipped} {
         continue
       }
       set net [[sta::sta_to_db_pin $pin] getNet]

@@ -144,6 +144,13 @@ if {!$full_route} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   global_route -start_incremental
 
+  # A level can change its routed block ahead of the repair, for example to align
+  # clock branches on the extracted arrivals. Cells and nets that it adds or
+  # changes are legalized and routed with the repair's.
+  if {[file exists $flow_dir/$level/eco.tcl]} {
+    source $flow_dir/$level/eco.tcl
+  }
+
   # repair
   # Once every net has wires, the resizer builds its buffer trees from routes that
   # it derives from them, and these miss pins on the slice (RSZ-0074). The repair

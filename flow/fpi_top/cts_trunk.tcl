@@ -9,6 +9,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell BUFx16f_ASAP7_75t_L
+
+# The stream port region's cells, held in place since global placement, are
+# free again from here on.
+set held_region [$block findRegion stream_ports]
+if {$held_region ne "NULL"} {
+  foreach inst [$held_region getRegionInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 set trunk_step 50.0
 
 proc driver_of {net} {
@@ -171,6 +182,11 @@ if {[llength $divider_pins] > 0} {
   puts "clock to the divider: [llength $divider_pins] pins behind [$divider_root getName]"
 }
 
+# The divider's register is the source of axil_clk and no sink of clk, so its
+# leaf is left out of the leaf balance, which on the top of commit 48984b1 put
+# four delay buffers ahead of the divider and the mux's test input.
+set ::clock_leaf_skip {u_clocking.u_divider.*}
+
 # axil_clk is balanced against clk at the mux's output, in function and in test
 set ::clock_balance_masters {axil_clk clk}
 set ::clock_mux_outputs {axil_clk u_clocking.u_axil_mux.u_mux}
@@ -207,7 +223,10 @@ foreach iterm [[$block findNet $trunk_net] getITerms] {
     lappend partition_pins $pin
   } elseif {[string match {ICG*} [$master getName]]} {
     lappend gate_pins $pin
-  } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+  } elseif {[regexp {^(DFF|SDF|DLL)} [$master getName]]} {
+    # Lock-up latches join the registers. One left on the hub's root net on the
+    # top of commit 48984b1 made that net a leaf of one early sink, and the leaf
+    # balance put four delay buffers ahead of the whole hub.
     lappend register_pins $pin
   }
 }

@@ -12,7 +12,9 @@ set groute_repair 0
 # cell-free length of the east channel from the hub
 set east_mouth_length 30.0
 
-# stream port registers in the west channel's mouth, selected by instance name
+# stream port registers in the west channel, selected by instance name
+# The stages' 1,864 cells take about 350 um2 (625 registers and clock gates).
+# A region 40 um long holds 388 um2 and overflowed; 90 um hold 900 um2.
 set port_register_prefixes {u_load_port. u_dense_port. u_result_port.}
-set port_region_length 40.0
+set port_region_length 90.0
 set port_region_spill 10.8

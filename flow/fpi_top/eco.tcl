@@ -1,0 +1,239 @@
+# clock branches aligned on the routed top
+#
+# The branch balance of the tree stage works on the placement estimate. On the
+# routed top of commit 48984b1 the stream port stages' registers stood 177.6 ps
+# ahead of the clock's mean arrival (the port skew limit is 46.85 ps), and
+# axil_clk's registers about 130 ps after clk's mean, which was the hold miss of
+# the AXI4-Lite inputs in shift. Here, on the extraction of the routed block at
+# SS, the registers of each stream stage branch and those of axil_clk are moved
+# to clk's mean: an early branch gets delay buffers at its root, and a late one
+# loses delay buffers from the chain ahead of its root. The repair that follows
+# legalizes and routes the changed cells and nets.
+
+set align_corner ss
+set align_tolerance_ps 10.0
+
+proc align_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc align_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the first clock gate or branch root upstream of a register's clock pin
+proc align_branch_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [align_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set name [$driver getName]
+    if {[string match {ICG*} [[$driver getMaster] getName]] || [string match {clock_ports_registers*} $name]} {
+      return $driver
+    }
+    set input [align_input $driver]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# latencies at the alignment corner, in ps, by clock and register clock pin
+proc align_latencies {} {
+  global align_corner
+  set found [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      foreach {corner seconds} $corners {
+        if {[string equal -nocase $corner $align_corner]} {
+          set name [sta::get_full_name $pin]
+          set ::align_pins($name) $pin
+          dict set found $clock $name [expr {1e12 * $seconds}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc align_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay buffers ahead of a pin, placed on the pin's cell.
+set align_count 0
+proc align_delay {load_pins location count} {
+  global delay_buffer_cell align_count
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_align_[incr align_count]
+    insert_buffer -buffer_cell $delay_buffer_cell -load_pins $load_pins -location $location \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+
+# A delay buffer taken out: its loads join its input net.
+proc align_remove {buffer} {
+  set upstream [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc align_is_delay {inst} {
+  return [expr {$inst ne "NULL" && [string match {clock_delay_*} [$inst getName]]}]
+}
+
+# Up to count delay buffers of the chain just ahead of a pin.
+proc align_undelay_before {iterm count} {
+  set removed 0
+  while {$removed < $count} {
+    set driver [align_driver [$iterm getNet]]
+    if {![align_is_delay $driver]} {
+      break
+    }
+    align_remove $driver
+    incr removed
+  }
+  return $removed
+}
+
+# Up to count delay buffers from the far end of the single-load chain behind a
+# cell's output, so that the cell's own load stays as it was.
+proc align_undelay_after {inst count} {
+  set chain {}
+  set net [[$inst findITerm Y] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![align_is_delay [lindex $loads 0]]} {
+      break
+    }
+    lappend chain [lindex $loads 0]
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  set removed 0
+  foreach buffer [lreverse $chain] {
+    if {$removed >= $count} {
+      break
+    }
+    align_remove $buffer
+    incr removed
+  }
+  return $removed
+}
+
+set latencies [align_latencies]
+if {![dict exists $latencies clk]} {
+  utl::error FLW 40 "clock alignment: no clk latency at $align_corner"
+}
+set target [align_mean [dict values [dict get $latencies clk]]]
+puts [format "clock alignment: clk mean %.1f ps at %s over %d registers" $target $align_corner [dict size [dict get $latencies clk]]]
+
+# The legalizer must be set up before insert_buffer places a cell. Every cell is
+# locked meanwhile, so nothing moves here.
+set align_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend align_locked $inst
+  }
+}
+detailed_placement
+foreach inst $align_locked {
+  $inst setPlacementStatus PLACED
+}
+
+# stream port stages, by branch root
+set branches [dict create]
+dict for {pin latency} [dict get $latencies clk] {
+  set iterm [sta::sta_to_db_pin $::align_pins($pin)]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set inst_name [[$iterm getInst] getName]
+  set member 0
+  foreach prefix $port_register_prefixes {
+    if {[string first $prefix $inst_name] == 0} {
+      set member 1
+    }
+  }
+  if {!$member} {
+    continue
+  }
+  set root [align_branch_root $iterm]
+  if {$root eq "NULL"} {
+    utl::error FLW 41 "clock alignment: $pin has no clock gate or branch root upstream"
+  }
+  dict lappend branches [$root getName] $latency
+}
+
+set moves {}
+dict for {root_name values} $branches {
+  lappend moves [list $root_name [align_mean $values] [llength $values] [align_input [$block findInst $root_name]]]
+}
+
+# axil_clk's registers, from the clock mux's output
+if {[dict exists $latencies axil_clk]} {
+  # the multiplexer whose output starts axil_clk's tree, in function and in test
+  set mux_name u_clocking.u_axil_mux.u_mux
+  set mux_net [[[$block findInst $mux_name] findITerm Y] getNet]
+  set mux_loads {}
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend mux_loads $iterm
+    }
+  }
+  set axil_values [dict values [dict get $latencies axil_clk]]
+  lappend moves [list $mux_name [align_mean $axil_values] [llength $axil_values] $mux_loads]
+}
+
+foreach move $moves {
+  lassign $move name mean count iterms
+  set offset [expr {$mean - $target}]
+  set buffers [expr {int(round(abs($offset) / $delay_buffer_ps))}]
+  if {abs($offset) < $align_tolerance_ps || $buffers == 0} {
+    puts [format "clock alignment: %-48s %4d registers at %6.1f ps, kept" $name $count $mean]
+    continue
+  }
+  if {$offset < 0} {
+    set inst [[lindex $iterms 0] getInst]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    align_delay $pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $buffers
+    puts [format "clock alignment: %-48s %4d registers at %6.1f ps, %d delay buffers added" $name $count $mean $buffers]
+  } else {
+    set inst [$block findInst $name]
+    if {[string match {ICG*} [[$inst getMaster] getName]] || [string match {clock_ports_registers*} $name]} {
+      set removed [align_undelay_before [align_input $inst] $buffers]
+    } else {
+      set removed [align_undelay_after $inst $buffers]
+    }
+    puts [format "clock alignment: %-48s %4d registers at %6.1f ps, %d of %d delay buffers taken out" $name $count $mean $removed $buffers]
+  }
+}
