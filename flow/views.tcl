@@ -9,5 +9,5 @@ read_stage $build_dir/6_final.odb {ss}
 read_spef $views_dir/${top_module}_ss.spef
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-read_constraints $project_dir/constraints/${level}_$mode.sdc
+read_constraints $project_dir/constraints/${top_module}_$mode.sdc
 write_sdc -no_timestamp -digits 3 $views_dir/${top_module}_$mode.sdc

@@ -11,6 +11,13 @@ scan-shift-%:
 
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
+# the ECO revision: its slice, and the top with that slice and the base search partition
+ECO_SCAN_NETLIST_fpi_slice := $(BUILD)/eco/fpi_slice/6_final.v
+scan-shift-eco:
+	python3 scripts/scan_shift.py fpi_slice --netlist $(ECO_SCAN_NETLIST_fpi_slice) --out $(CHECKS_DIR)/eco/scan_shift/fpi_slice --name scan_shift/eco-fpi_slice
+	python3 scripts/scan_shift.py fpi_top --netlist $(BUILD)/eco/fpi_top/6_final.v --out $(CHECKS_DIR)/eco/scan_shift/fpi_top --name scan_shift/eco-fpi_top \
+	  --partition fpi_search=$(SCAN_NETLIST_fpi_search) --partition fpi_slice=$(ECO_SCAN_NETLIST_fpi_slice)
+
 # each fault must make the check fail for that fault, else the target fails.
 # si moves one SI pin of chain 1 to another net, se ties one SE pin low
 SCAN_FAULTS := si se

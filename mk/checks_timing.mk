@@ -63,6 +63,20 @@ check-flat-timing:
 check-clock-tree:
 	@$(call clock_tree_runs,$(TIMING_INPUTS),$(TIMING_CHECK_DIR)/clock_tree)
 
+# the ECO revision: the top's and the slice's ECO runs with the base search partition's
+ECO_TIMING_INPUTS := $(TIMING_CHECK_DIR)/eco/inputs
+eco-timing-inputs:
+	@mkdir -p $(ECO_TIMING_INPUTS)
+	@ln -sfn ../../../signoff/fpi_top_eco $(ECO_TIMING_INPUTS)/fpi_top
+	@ln -sfn ../../../signoff/fpi_slice_eco $(ECO_TIMING_INPUTS)/fpi_slice
+	@ln -sfn ../../../signoff/fpi_search $(ECO_TIMING_INPUTS)/fpi_search
+
+check-flat-timing-eco: eco-timing-inputs
+	@$(call flat_timing_runs,$(ECO_TIMING_INPUTS),$(TIMING_CHECK_DIR)/eco/flat_timing)
+
+check-clock-tree-eco: eco-timing-inputs
+	@$(call clock_tree_runs,$(ECO_TIMING_INPUTS),$(TIMING_CHECK_DIR)/eco/clock_tree)
+
 # The cases break copies of the development views, which make dev-views-timing writes.
 check-bad-inputs-timing:
 	@TIMING_STA="$(TIMING_STA)" scripts/check_timing_bad_inputs.sh $(TIMING_DEV_DIR) $(TIMING_CHECK_DIR)/bad
@@ -87,4 +101,4 @@ dev-check-flat-timing:
 dev-check-clock-tree:
 	@$(call clock_tree_runs,$(TIMING_DEV_DIR),$(TIMING_CHECK_DIR)/dev_clock_tree)
 
-.PHONY: check-flat-timing check-clock-tree check-bad-inputs-timing dev-views-timing dev-check-flat-timing dev-check-clock-tree
+.PHONY: eco-timing-inputs check-flat-timing-eco check-clock-tree-eco check-flat-timing check-clock-tree check-bad-inputs-timing dev-views-timing dev-check-flat-timing dev-check-clock-tree

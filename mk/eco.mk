@@ -27,3 +27,19 @@ eco-final-fpi_slice: eco-synth-fpi_slice eco-tb final-fpi_slice
 	$(call run_stage,eco/fpi_slice,final,$(ECO_BUILD)/fpi_slice/6_final.gds,$(call STAMP,eco/fpi_slice,eco) flow/final.tcl flow/gds.py flow/checks.tcl $(ECO_SETUP),$(OPENROAD) flow/final.tcl)
 
 .PHONY: eco-rtl eco-synth-fpi_slice eco-final-fpi_slice
+
+# The ECO slice's abstract, one session a corner, for the top's ECO revision.
+eco-abstract-fpi_slice: eco-final-fpi_slice
+	$(call run_stage,eco/fpi_slice,abstract,$(ECO_BUILD)/fpi_slice/abstract/fpi_slice_ff.lib,$(call STAMP,eco/fpi_slice,final) flow/abstract.tcl $(call SDC,fpi_slice) $(ECO_SETUP),for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
+
+# The top's ECO revision keeps the base top's layout and merges its GDS with the
+# ECO slice's. Its design description is written by scripts/eco_design.py.
+ECO_TOP_SETUP := $(call SETUP,fpi_top) flow/eco/fpi_top/setup.tcl
+eco-final-fpi_top: eco-abstract-fpi_slice final-fpi_top eco-rtl eco-tb
+	$(call run_stage,eco/fpi_top,final,$(ECO_BUILD)/fpi_top/6_final.gds,$(call STAMP,fpi_top,final) $(call STAMP,eco/fpi_slice,final) $(call STAMP,eco/fpi_slice,abstract) flow/eco_top.tcl flow/eco_top.py flow/gds.py flow/checks.tcl $(ECO_TOP_SETUP),\
+	  $(OPENROAD) flow/eco_top.tcl && python3 flow/eco_top.py)
+
+designs/fpi_top_eco.json: design.json scripts/eco_design.py
+	python3 scripts/eco_design.py
+
+.PHONY: eco-abstract-fpi_slice eco-final-fpi_top

@@ -4,26 +4,45 @@
 # summary counts them all.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs, for a build whose
+# figures are to be committed.
+SIGNOFF_FLAGS ?=
+# The ECO revision's levels: the slice after the functional ECO, and the top on
+# it with its own layout unchanged. The search partition is the base revision's.
+ECO_LEVELS := fpi_slice_eco fpi_top_eco
+SIGNOFF_LEVELS := $(LEVELS) $(ECO_LEVELS)
+SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) \
   $(foreach level,$(LEVELS),check-layout-$(level)) \
-  scan-shift four-state check-flat-timing check-clock-tree views
+  scan-shift scan-shift-eco four-state check-flat-timing check-clock-tree \
+  check-flat-timing-eco check-clock-tree-eco views views-eco
 
 signoff-fpi_top: signoff-fpi_search signoff-fpi_slice
 
-signoff-%: final-%
+# $(1) configuration
+define signoff_level
 	@mkdir -p $(SIGNOFF_DIR)
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
-	if tail -n 1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'; then \
-	  echo passed > $(SIGNOFF_DIR)/signoff-$*.outcome; else echo failed > $(SIGNOFF_DIR)/signoff-$*.outcome; fi; \
-	tail -n 1 $(SIGNOFF_DIR)/$*.log
+	@signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+	if tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'; then \
+	  echo passed > $(SIGNOFF_DIR)/signoff-$(1).outcome; else echo failed > $(SIGNOFF_DIR)/signoff-$(1).outcome; fi; \
+	tail -n 1 $(SIGNOFF_DIR)/$(1).log
+endef
+
+signoff-fpi_slice_eco: eco-final-fpi_slice
+	$(call signoff_level,fpi_slice_eco)
+
+signoff-fpi_top_eco: eco-final-fpi_top signoff-fpi_slice_eco signoff-fpi_search
+	$(call signoff_level,fpi_top_eco)
+
+signoff-%: final-%
+	$(call signoff_level,$*)
 
 # With make -j2 a partition's run starts once its own build is done, beside the
 # top's build.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.outcome
-	@$(MAKE) --no-print-directory -k $(foreach level,$(LEVELS),signoff-$(level))
-	@for step in $(filter-out $(foreach level,$(LEVELS),signoff-$(level)),$(SIGNOFF_STEPS)); do \
+	@$(MAKE) --no-print-directory -k $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
+	@for step in $(filter-out $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)),$(SIGNOFF_STEPS)); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
 	    echo passed > $(SIGNOFF_DIR)/$$step.outcome; else echo failed > $(SIGNOFF_DIR)/$$step.outcome; fi; \
 	  echo "$$(cat $(SIGNOFF_DIR)/$$step.outcome) $$step, log in $(SIGNOFF_DIR)/$$step.log"; \
