@@ -47,6 +47,11 @@ four-state:
 four-state-netlist:
 	scripts/four_state.sh --netlist --out $(CHECKS_DIR)/four_state/fpi_top/netlist --name four_state/fpi_top-netlist
 
+# the ECO revision's sources, patched under build/eco
+four-state-eco: eco-rtl
+	scripts/four_state.sh --sources $(BUILD)/eco --out $(CHECKS_DIR)/eco/four_state/fpi_top --name four_state/eco-fpi_top
+	scripts/four_state.sh --sources $(BUILD)/eco --netlist --out $(CHECKS_DIR)/eco/four_state/fpi_top/netlist --name four_state/eco-fpi_top-netlist
+
 # response_valid loses its reset in a copy of the RTL, so bvalid must be unknown
 LOST_RESET_DIR := $(CHECKS_DIR)/four_state/fpi_top/lost_reset
 

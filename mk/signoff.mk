@@ -13,7 +13,7 @@ ECO_LEVELS := fpi_slice_eco fpi_top_eco
 SIGNOFF_LEVELS := $(LEVELS) $(ECO_LEVELS)
 SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) \
   $(foreach level,$(LEVELS),check-layout-$(level)) \
-  scan-shift scan-shift-eco four-state check-flat-timing check-clock-tree \
+  scan-shift scan-shift-eco four-state four-state-eco check-flat-timing check-clock-tree \
   check-flat-timing-eco check-clock-tree-eco views views-eco
 
 signoff-fpi_top: signoff-fpi_search signoff-fpi_slice
