@@ -264,61 +264,10 @@ foreach {group pins} [list gates $gate_pins registers $register_pins] {
 }
 set clock_register_root [dict get $group_roots registers]
 
-# clock gates of the hub
-# The tree builder put the hub's 65 clock gates about 200 ps below the gates'
-# root, three or four levels for one net, which made the gated branches the
-# latest and the hub's insertion delay the longest. The gates are grouped by
-# place instead, eight or so to a group, each group behind one buffer at its
-# centre, and the gates' root drives those buffers directly.
-set gate_cluster_size 8
-set gate_points [lmap pin $gate_pins {pin_location [sta::sta_to_db_pin $pin]}]
-set cluster_count [expr {max(1, int(ceil([llength $gate_pins] / double($gate_cluster_size))))}]
-set ordered [lsort -real -index 1 [lmap point $gate_points {list [lindex $point 0] [lindex $point 1]}]]
-set centres {}
-for {set index 0} {$index < $cluster_count} {incr index} {
-  lappend centres [lindex $ordered [expr {int(($index + 0.5) * [llength $ordered] / $cluster_count)}]]
-}
-for {set round 0} {$round < 20} {incr round} {
-  set members [lrepeat $cluster_count {}]
-  foreach pin $gate_pins point $gate_points {
-    set best 0
-    set best_distance ""
-    for {set index 0} {$index < $cluster_count} {incr index} {
-      lassign [lindex $centres $index] centre_x centre_y
-      set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-    }
-    lset members $best [concat [lindex $members $best] [list [list $pin $point]]]
-  }
-  set centres [lmap cluster $members centre $centres {
-    if {[llength $cluster] == 0} {
-      set centre
-    } else {
-      list [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1 0}]] / [llength $cluster]}] \
-        [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1 1}]] / [llength $cluster]}]
-    }
-  }]
-}
-set gate_buffers 0
-foreach cluster $members centre $centres {
-  if {[llength $cluster] == 0} {
-    continue
-  }
-  set buffer [lindex [buffer_chain [lmap entry $cluster {lindex $entry 0}] [list $centre] clock_gates_group] 0]
-  $buffer setSourceType NETLIST
-  incr gate_buffers
-}
-puts "clock gates of the hub: [llength $gate_pins] in $gate_buffers groups behind [dict get $group_roots gates]"
-
-# nets that get a tree: the register group, the stream ports, every gated clock and the divided clock
+# nets that get a tree: the groups, the stream ports, every gated clock and the divided clock
 set cts_nets {}
 dict for {group name} $group_roots {
-  if {$group ne "gates"} {
-    lappend cts_nets [[[$block findInst $name] findITerm Y] getNet]
-  }
+  lappend cts_nets [[[$block findInst $name] findITerm Y] getNet]
 }
 if {[llength $region_chain] > 0} {
   lappend cts_nets [[[lindex $region_chain end] findITerm Y] getNet]

@@ -19,5 +19,5 @@ set east_mouth_length 30.0
 # overflows in and around it, so 64 um (630 um2) leave the last 45 um before the
 # hub free for the crossing.
 set port_register_prefixes {u_load_port. u_dense_port. u_result_port.}
-set port_region_length 64.0
+set port_region_length 40.0
 set port_region_spill 10.8
