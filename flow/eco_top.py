@@ -7,6 +7,7 @@ this script merges its GDS again from the base revision's merge script with the
 ECO revision's slice (GDS and abstract) in place of the base one. Run from the
 project's root, after flow/eco_top.tcl."""
 import os
+import re
 import subprocess
 import sys
 
@@ -22,6 +23,11 @@ def main():
             sys.exit(f"eco_top: {ECO}/{name} is missing; flow/eco_top.tcl writes it")
     with open(os.path.join(BASE, "logs", "final_gds.sh")) as handle:
         script = handle.read()
+    # The base script names its files from the checkout that built it.
+    match = re.search(r"-r (\S+)/flow/gds\.py", script)
+    if not match:
+        sys.exit("eco_top: the base merge script names no flow/gds.py")
+    script = script.replace(match.group(1) + "/", ROOT + "/")
     swaps = [
         (f"{ROOT}/build/fpi_slice/6_final.gds", f"{ROOT}/build/eco/fpi_slice/6_final.gds"),
         (f"{ROOT}/build/fpi_slice/abstract/fpi_slice.lef", f"{ROOT}/build/eco/fpi_slice/abstract/fpi_slice.lef"),
