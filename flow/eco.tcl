@@ -310,8 +310,16 @@ if {!$full_route} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
+    if {[llength $pins] == 0} {
       utl::error FLW 20 "eco: detailed route failed: $message"
+    }
+    # On the top of commit dd1d412 each of three attempts stopped on another
+    # scan pin, with the violations growing from 1,792 to 5,165, so after three
+    # the block is routed again from the start in a session of its own.
+    if {$attempt >= 3} {
+      write_db $unrouted_database
+      puts "eco: the router found no access to [expr {[llength $pins] / 2}] more pins after three attempts, the block is routed again from the start in a new session"
+      exit
     }
     foreach {match pin_name} $pins {
       set iterm [$block findITerm $pin_name]
