@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, and findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
 
 .. list-table::
    :header-rows: 1
@@ -102,5 +102,20 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - The port stages' branch shares only the clock pin's 10 ps with the hub's registers, so 5% OCV on about 2 x 550 ps of unshared clock costs about 55 ps on the crossings at SS, about -23 ps of hold with the top's share of the skew.
      - The crossings' hold is repaired on the hub side, where there are rows, and the OCV is counted in the crossing's budget.
      - ``slack`` (hold) of the top's whole sign-off run
+   * - R19
+     - high
+     - The stream port region, 40 um of the west channel (388 um2), could not hold the stages' 1,864 cells (about 350 um2), and the global placer keeps no region that has no group. After global placement 702 of its 1,793 cells stood outside it, some at the north margin 190 um from their pins: the result stage's clock leaf there had 188.8 ps of clock slew, 26 pins were over the slew limit, and the result stage's gate enable missed setup by 510.7 ps through 95 um of wire.
+     - Open. Laying the region's cells into its rows in the order of a first global placement, and holding them while the stage places the rest, put every cell in a 90 um region, but the top's global route overflowed (3,808), and at 64 um 725 hold buffers found no site. A group on the region stops the placer (GPL-0304). The region stays at 40 um.
+     - the placement stage's own count of the region's cells, ``clocks`` and ``electrical`` of the top's whole sign-off run
+   * - R20
+     - high
+     - The branch balance works on the tree stage's placement estimate. On the routed top the port stages' registers stood 177.6 ps ahead of the mean (limit 46.85 ps) and ``axil_clk``'s registers about 130 ps after ``clk``'s mean, so the AXI4-Lite inputs missed hold by 156.6 ps in ``shift``.
+     - The first round of post-route repair measures each port stage branch and ``axil_clk``'s registers on the extraction at SS and moves them to ``clk``'s mean, by delay buffers at an early root or by taking delay buffers out ahead of a late one; the second round measures again.
+     - ``clocks`` (port skew) and ``slack`` (hold in ``shift``) of the top's whole sign-off run
+   * - R21
+     - medium
+     - A lock-up latch on the hub's root net, and the divider's register on the divider's, each made its net a leaf of one early sink, and the leaf balance put four delay buffers (about 90 ps) ahead of the whole hub and of the divider.
+     - Lock-up latches join the register group, and the divider's register is left out of the leaf balance.
+     - ``make check-clock-tree``
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.

@@ -1,7 +1,7 @@
 Integration notes for the feature-propagation interpolation unit
 ================================================================
 
-``fpi_top`` is delivered as one hard block, a 2:1 rectangle of about 383 x 191 um with its long side east-west, routed on M1 to M7. It holds its four feature slices and its search partition as placed blocks and contains 32 SRAM macros. It has one clock input, two asynchronous resets, three AXI4-Stream ports on the west edge, and an AXI4-Lite slave with the reset and test pins on the south edge. The outline is fixed at RTL freeze. The ports, registers, tile protocol and reset behaviour are specified in *Interface of the feature-propagation interpolation unit*, and the floorplan, clocking and power derivations in *Specification of the feature-propagation interpolation unit*.
+``fpi_top`` is delivered as one hard block, a 2:1 rectangle of 387.18 x 193.59 um with its long side east-west, routed on M1 to M7. It holds its four feature slices and its search partition as placed blocks and contains 32 SRAM macros. It has one clock input, two asynchronous resets, three AXI4-Stream ports on the west edge, and an AXI4-Lite slave with the reset and test pins on the south edge. The outline is fixed at RTL freeze. The ports, registers, tile protocol and reset behaviour are specified in *Interface of the feature-propagation interpolation unit*, and the floorplan, clocking and power derivations in *Specification of the feature-propagation interpolation unit*.
 
 Ports at a glance
 -----------------
@@ -27,7 +27,7 @@ Clock
 
 ``clk`` enters on M6 at the west edge, 2 um above the southwest corner, where the chip's clock spine ends. It runs at 937 ps (1.067 GHz) in function and at 10 ns in scan shift. Inside, the clock runs along the south edge to a root buffer in the hub, which feeds the hub's registers, the clock divider and the five partitions.
 
-From the pin, the block's insertion delay is at most 595 ps to any ``clk`` sink and at most 714 ps to any ``axil_clk`` sink, with a skew of at most 100 ps. The estimate for the built block is about 500 ps for ``clk``, and the figure is measured at sign-off. Because the port budgets are measured from the clock's arrival at the block's registers, the chip must clock the flops that talk to the block with the same insertion delay, so its tree is balanced against the block's figure rather than against the clock pin.
+From the pin, the block's insertion delay is at most 595 ps to any ``clk`` sink and at most 714 ps to any ``axil_clk`` sink, with a skew of at most 100 ps. The build of commit dd1d412 does not meet them: ``clk`` reaches its sinks at 564.9 to 755.8 ps with 190.9 ps of skew and ``axil_clk`` at 707.2 ps (``make check-clock-tree``, SS with 5% derate), and the mean arrival at the top's own registers, from which the port budgets count, is 605.9 ps at SS. Because the port budgets are measured from the clock's arrival at the block's registers, the chip must clock the flops that talk to the block with the same insertion delay, so its tree is balanced against the block's figure rather than against the clock pin.
 
 AXI4-Lite and ``axil_phase``
 ----------------------------
@@ -55,7 +55,7 @@ The block's static drop budget is 3% of the 0.70 V supply on each rail, shared a
 * M8 straps of each net no more than 36 um apart, with the outermost no more than 18 um from the south and north edges of the block, which for the 191.4 um height means six straps of each net (for example every 32 um from 16 um above the south edge),
 * a via array of at least 40 V7 cuts, or at most 0.2 ohm, at each crossing of an M8 strap with an M7 strap of its net, each of which carries up to about 2.6 mA.
 
-The drop in the chip's M8 straps and above is outside the block's budget. The block draws an estimated 261 mW, or 373 mA at 0.70 V, as derived in section Power of the specification. The sign-off figure comes from the testbench's workload run.
+On the build of commit dd1d412 each level's static drop at its sign-off workload is 1.292% on ``VDD`` (1.231% on ``VSS``) for the top's grid, 0.677% for the search partition, 0.298% for a base slice and 0.314% for an ECO slice, so the worst sum, under the search partition, is 1.969% of 3%. Each figure is the sign-off run's, with every supply pin of its level (the top's 37 M7 straps of each net, a partition's M6 pins) taken as an ideal source, so the top's figure leaves out the drop along the chip's M8 straps between crossings. The drop in the chip's M8 straps and above is outside the block's budget. The block draws an estimated 261 mW, or 373 mA at 0.70 V, as derived in section Power of the specification. The sign-off figure comes from the testbench's workload run.
 
 Hand-off views
 --------------
@@ -71,9 +71,16 @@ SPEF        parasitics of each level at each corner
 SDC         functional and scan-shift constraints of the block
 ==========  ===============================================================================
 
-The same views are delivered for the partitions, which the chip does not instantiate but needs for a flat timing run. The SRAM macros have a typical timing view only, which the block uses at all corners with a 10% derate, so timing figures through a macro are estimates.
+``make views`` writes the views of the base revision to ``build/views/base/<level>`` and ``make views-eco`` those of the ECO revision to ``build/views/eco/<level>``, one folder for each of ``fpi_top``, ``fpi_slice`` and ``fpi_search``. The search partition is the same in both revisions. The same views are delivered for the partitions, which the chip does not instantiate but needs for a flat timing run.
 
-Two revisions are delivered side by side: the base revision and the ECO revision, which changes the arbitration between feature writes and gathers in each slice. They share the outline, pins, power grid and clock tree, so the chip can take either without changing its floorplan or its power grid. They differ only inside the slices, by at most 300 cells in each, and therefore in every view that contains a slice. Each revision has its own sign-off at every level.
+The Liberty views are timing models written by OpenROAD from each level's routed and extracted database, one session a corner, from the functional constraints without driving cells. They hold the arcs from the ports to the first registers and from the last registers to the ports, and the clock's shortest and longest paths to the registers. Paths from register to register inside a level are not in them, so the chip's timing at the block's boundary rests on the block's own sign-off for everything inside. The top's model in turn rests on the partitions' models, not on their netlists, so the figures that the top's sign-off gives across a partition's pins are estimates against a flat run (``make check-flat-timing`` reads the netlists and parasitics of every level). The SRAM macros have a typical timing view only, which every level uses at all corners with a 10% derate, so every figure through a macro is an estimate. The LEF views are abstracts with the pins, the supply straps as pins and obstructions over the occupied layers.
+
+Revisions
+---------
+
+Two revisions are delivered side by side. In the base revision a feature write always wins its slice's bank over a gather. In the ECO revision a gather wins unless the slice's write queue holds six or more of its eight entries or its oldest write has waited 32 cycles (section Bank arbitration in the ECO revision of the interface document). They share the outline, pins, power grid and clock tree, so the chip can take either without changing its floorplan or its power grid. They differ only inside the slices, by at most 300 cells added or moved in each, and therefore in every view that contains a slice. The top's own layout is the same in both. Each revision has its own sign-off at every level (``signoff/fpi_slice_eco.toml`` and ``signoff/fpi_top_eco.toml`` for the ECO revision).
+
+The ECO revision is chosen by taking the views from ``build/views/eco`` in place of ``build/views/base``. It changes only the order in which a slice serves writes and gathers, so the results and their order at the ports are the same, and only the cycle counts of mixed traffic differ. On the testbench's workload both revisions take the same number of cycles, and a tile whose features load while dense points of the previous tile are gathered finishes 16 cycles sooner in the ECO revision (``bench_load_gather_cycles``, 8,568 against 8,552 in the sign-off runs of the slice).
 
 Test mode and scan
 ------------------

@@ -41,3 +41,40 @@ Mutant 27 makes every gather of slice 0 lose its macro while a write of group 1 
 Mutant 106 left a core copy of the divider toggling on its own, where the design corrected the copy from a toggle flop on ``axil_clk``. With ``test_mode`` at 1 every ``clk`` edge is an ``axil_clk`` edge, and the interface then requires ``axil_phase`` at 1 in every cycle, which the mutant's copy broke. The RTL now takes ``axil_phase`` from the divider's own register and keeps no copy, and its ``test_mode`` term stands in the same check. The joint reset run ends with ``test_mode`` at 1 and ``scan_en`` at 0, checks ``axil_phase`` in 32 consecutive cycles and reads two registers at the ``clk`` rate, then returns to function through a joint reset.
 
 The mutants check shows each of these checks failing on its mutant. It names the failing run in ``mutants/mutants.csv``, and ``mutants/runs/NUMBER.log.cmd`` repeats it.
+
+Slice mutants of the ECO revision
+---------------------------------
+
+The mutants check of ``fpi_slice_eco`` places its mutants in ``u_slice0`` and runs on each of them the top-level testbench of the ECO revision and, as an extra bench, the slice testbench of the ECO revision (``eco/fpi_slice_tb.sv``). The top-level testbench alone catches 22 of the 30 mutants drawn over all modules (73.3%) and 16 of the 20 drawn in control logic (80.0%). At a release only the design's own bench counts and both bars are 85%, so the check does not meet them. The slice testbench catches every mutant of the draw except mutant 21.
+
+========  ================================================  ==============================================
+Mutant    Change                                            Needs
+========  ================================================  ==============================================
+3         ``fpi_slice_bank_enable.sv:20``, ``head_forced``  a forced head meeting a gather on its macro
+          stuck at 0 in ``gather_lost``
+17        ``fpi_slice_bank_enable.sv:18``, ``head_forced``  a forced head meeting a gather on its macro
+          stuck at 0 in ``write_lost``
+102       ``fpi_slice_write_queue.sv:127``, the occupancy   an occupancy of 6
+          term of ``head_forced`` stuck at 0
+101       ``fpi_slice_gather_hold.sv:26``, ``!issue``       a gather that loses its macro
+          stuck at 0 in ``push``
+26        ``fpi_slice.sv:207``, ``bank_write[0]`` stuck at  a held gather for macro 0
+          1 in the held address term of macro 0
+91        ``fpi_slice_gather_hold.sv:49``, ``from_next``    two held gathers
+          of entry 0 stuck at 0
+2, 15     ``fpi_slice_gather_hold.sv:45`` and ``:49``,      three held gathers
+          loading of entry 2 from an arrival
+6, 100    ``fpi_clock_gate.sv:8`` and                       three held gathers
+          ``fpi_slice_gather_hold.sv:49``, clock of entry
+          2 enabled on idle edges
+30        ``fpi_slice_gather_hold.sv:54``, bit 17 of        four held gathers
+          entry 3 inverted
+21        ``fpi_slice.sv:104``, ``write_ready_seen`` stuck  a write offered while ``wr_ready`` is 0
+          at 1 in ``write_accepted``
+========  ================================================  ==============================================
+
+Mutants 91, 100, 101 and 102 are drawn in control logic, the others over all modules.
+
+No slice head is forced through the top. The gathers that the top offers slice ``s`` carry group ``rotation + s``, and the rotation advances on every edge. While ``req_ready`` stays high a slice therefore sees a different group on consecutive edges, and a head write that loses an arbitration wins on the next edge. Its age never passes 1. The four writes of a point reach their slice on consecutive edges and leave it within a few edges, well before the next point's writes arrive at least 12 edges later, so the occupancy never exceeds 4. Without a forced head no gather loses its macro. The gather hold stays empty and ``req_ready`` never falls, which keeps the rotation intact. Every mutant above except 21 changes the slice only with a forced head or a held gather.
+
+In the ECO revision ``wr_ready`` is 0 only while the slice is in reset and in the first cycle after it. The occupancy never exceeds 6 at an arbitration and a forced head always leaves the queue, so the claimed entries never reach 8. The slices leave reset two edges after the top's core, and the top offers no write before it has taken a coordinate section, so mutant 21 cannot show through the top. At the slice's own ports it shows for a write offered in the first cycle after reset, which the slice testbench does not apply.

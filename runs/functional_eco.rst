@@ -80,11 +80,41 @@ Power                           25.702 mW                       25.702 mW
 ``dense_cycles``                4,510                           4,510
 ==============================  ==============================  ==============================
 
-``scripts/scan_shift.py`` passes on the third trial's netlist (4 of 4 chains, 447 to 448 flops, every bit shifted through). The worst setup path is the base revision's own, from ``read_data[43]`` into ``u_products.products[94]``, and the worst hold a shift path at FF between two flops of write queue slot 1. ``mutants`` passes only with the slice testbench: the top's testbench alone catches 22 of 30 (73.3%, at least 85 at a release), because through the top neither condition of the rule is met and the gather hold is seldom filled.
+``scripts/scan_shift.py`` passes on the third trial's netlist (4 of 4 chains, 447 to 448 flops, every bit shifted through). The worst setup path is the base revision's own, from ``read_data[43]`` into ``u_products.products[94]``, and the worst hold a shift path at FF between two flops of write queue slot 1. ``mutants`` passes only with the slice testbench: the top's testbench alone catches 22 of 30 (73.3%, at least 85 at a release), because through the top neither condition of the rule is met and no gather is ever held (section *Slice mutants of the ECO revision* of the document on mutants that the testbench cannot catch).
 
 The functional stage took 710 s on 2 threads, 633 s of it in the detailed route, which covers the whole die however small the change.
+
+On the base slice of commit d77646e
+-----------------------------------
+
+The ECO was applied again, by ``make eco-abstract-fpi_slice``, to the base slice of the build of commit d77646e, whose clock tree is balanced by threshold swaps (*Clock trees of the partitions*). The script added 246 cells and removed 142, and the post-route repair round found nothing to repair at any corner. ``make signoff-fpi_slice_eco SIGNOFF_FLAGS=--record`` then gave:
+
+::
+
+   PASS  frozen       6 of 6 items passed
+           note: clock_tree: frozen.except allows 5 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+           note: all: 73.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS fpi_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ==============================  ==============================
+Sign-off figure                 Base revision                   ECO revision
+==============================  ==============================  ==============================
+Setup slack, worst corner       +12.2 ps                        +32.5 ps
+Hold slack, worst corner        +9.9 ps                         +9.7 ps
+Clock skew                      40.7 ps                         41.6 ps
+Cells added, moved (frozen)     n/a                             264, 8 (``eco_cells`` 272)
+Cells removed, resized          n/a                             142, 34
+Nets routed again               n/a                             674
+IR drop                         0.298%                          0.314%
+``dense_cycles``                4,529                           4,529
+``load_gather_cycles``          8,568                           8,552
+==============================  ==============================  ==============================
+
+``frozen`` counts the fill and tap cells that the final stage put back around the new cells, so it reads more cells added and moved than the script. ``make scan-shift-eco`` passed the ECO slice's netlist (4 of 4 chains, 447 to 448 flops), and ``make four-state-eco`` passed the ECO revision's RTL and a netlist of it (none of 12 control outputs unknown).
 
 Not checked
 -----------
 
-The top has not been built or signed off with the ECO slices. The slice's chains now hold 448, 448, 448 and 447 flops, and chain 1 no longer inverts, so a scan test of the top must take them from the ECO slice's netlist. Flat timing, the clock tree script and the four-state simulation were not run on the ECO revision, and ``make signoff`` does not yet build or judge it.
+The slice's chains now hold 448, 448, 448 and 447 flops, and chain 1 no longer inverts, so a scan test of the top must take them from the ECO slice's netlist. At a release only the design's own bench counts towards ``mutants``, and the top's testbench alone catches 73.3% of the ECO slice's mutants (at least 85% at a release), because through the top neither condition of the rule is reached.

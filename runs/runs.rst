@@ -40,6 +40,12 @@ search, clock VT on route  fpi_search  global route   -5.1      -5.1      n/a   
 slice, flow of 48984b1     fpi_slice   sign-off       +25.4     0         +9.4     0         0        1,805.8     top_closure.rst
 search, flow of 48984b1    fpi_search  sign-off       +20.1     0         +2.9     0         0        5,606.8     top_closure.rst
 top, flow of 48984b1       fpi_top     sign-off       -510.7    -7,673    -156.6   0         0        6,644.0     top_closure.rst
+slice, flow of dd1d412     fpi_slice   sign-off       +12.2     0         +9.9     0         0        1,806.7     top_closure.rst
+search, flow of dd1d412    fpi_search  sign-off       +29.3     0         +3.0     0         0        5,617.2     top_closure.rst
+slice ECO, on dd1d412      fpi_slice   sign-off       +32.5     0         +9.7     0         0        1,818.8     functional_eco.rst
+top, region 90 um          fpi_top     global route   not run   n/a       n/a      3,808     n/a      n/a         top_closure.rst
+top, region 64 um          fpi_top     clock tree     stopped   n/a       n/a      n/a       n/a      n/a         top_closure.rst
+top, flow of dd1d412       fpi_top     sign-off       -229.5    -12,690   -101.5   0         0        6,488.6     top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.

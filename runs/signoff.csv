@@ -27,33 +27,49 @@ fpi_slice,setup_slack_ns,0.025429
 fpi_slice,synth_cells,9552
 fpi_slice,timed_endpoints,8810
 fpi_slice,wire_length_um,124884
-fpi_slice_eco,bench_dense_cycles,4510
-fpi_slice_eco,bench_load_gather_cycles,8551
-fpi_slice_eco,cell_area_um2,1828.58
+fpi_slice_eco,bench_dense_cycles,4529
+fpi_slice_eco,bench_load_gather_cycles,8552
+fpi_slice_eco,cell_area_um2,1818.8
 fpi_slice_eco,core_area_um2,8902.31
 fpi_slice_eco,die_area_um2,9422.38
-fpi_slice_eco,eco_cells,246
+fpi_slice_eco,eco_cells,272
 fpi_slice_eco,excepted_endpoints,0
 fpi_slice_eco,exceptions,4
-fpi_slice_eco,hold_slack_ns,0.009005
+fpi_slice_eco,hold_slack_ns,0.009659
 fpi_slice_eco,period_ns,0.937
-fpi_slice_eco,power_mw,25.7024
-fpi_slice_eco,setup_slack_ns,0.010619
+fpi_slice_eco,power_mw,25.6956
+fpi_slice_eco,setup_slack_ns,0.03251
 fpi_slice_eco,synth_cells,9558
 fpi_slice_eco,timed_endpoints,8830
-fpi_slice_eco,wire_length_um,124134
+fpi_slice_eco,wire_length_um,127821
 fpi_top,bench_dense_cycles,4529
 fpi_top,bench_load_gather_cycles,8568
-fpi_top,cell_area_um2,6644
+fpi_top,cell_area_um2,6488.61
 fpi_top,core_area_um2,73393.4
 fpi_top,die_area_um2,74954.2
 fpi_top,excepted_endpoints,20
 fpi_top,exceptions,6
-fpi_top,hold_slack_ns,-0.156574
+fpi_top,hold_slack_ns,-0.101478
 fpi_top,max_delays_ns,0.937
 fpi_top,period_ns,0.937
-fpi_top,power_mw,186.976
-fpi_top,setup_slack_ns,-0.510695
+fpi_top,power_mw,187.044
+fpi_top,setup_slack_ns,-0.229531
 fpi_top,synth_cells,29233
 fpi_top,timed_endpoints,33464
-fpi_top,wire_length_um,474678
+fpi_top,wire_length_um,467489
+fpi_top_eco,bench_dense_cycles,4529
+fpi_top_eco,bench_load_gather_cycles,8552
+fpi_top_eco,cell_area_um2,6488.61
+fpi_top_eco,core_area_um2,73393.4
+fpi_top_eco,die_area_um2,74954.2
+fpi_top_eco,eco_cells,0
+fpi_top_eco,excepted_endpoints,20
+fpi_top_eco,exceptions,6
+fpi_top_eco,hold_slack_ns,-0.101478
+fpi_top_eco,max_delays_ns,0.937
+fpi_top_eco,period_ns,0.937
+fpi_top_eco,power_mw,186.734
+fpi_top_eco,setup_slack_ns,-0.229531
+fpi_top_eco,synth_cells,29233
+fpi_top_eco,timed_endpoints,33464
+fpi_top_eco,wire_length_um,467489

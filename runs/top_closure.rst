@@ -88,3 +88,68 @@ What was not run
 ----------------
 
 ``make check-flat-timing`` ran on this build and failed in all four runs (setup -480.4 ps at SS ``func``, hold -203.1 ps at SS ``shift``), and ``make views`` wrote the 11 files of each level. The second repair round read -131.7 ps at SS on its own extraction after its repair and before its route, against the sign-off run's -510.7 ps. The repair's session loads every corner at once, and how much of the difference that explains was not measured.
+
+Third attempt: region, latches, divider and alignment
+=====================================================
+
+The routed top of commit 48984b1 showed three causes behind its misses, and each was taken up at its cause.
+
+Causes
+------
+
+* The placer ignored the stream port region. Cells added to a region without a group are placed as if it did not exist, and the legalizer left them where they were: 702 of the region's 1,793 cells stood outside it after global placement, some at the north margin 190 um from their pins. The result stage's clock leaf there saw 188.8 ps of clock slew, the result stage's gate enable missed setup by 510.7 ps through 95 um of wire, and 26 pins were over the slew limit.
+* A lock-up latch sat on the hub's root net, and the divider's register on the divider's root net. Each made its net a leaf with one early sink, and the leaf balance put four delay buffers, about 90 ps, ahead of the whole hub and ahead of the divider and the clock multiplexer's test input.
+* The branch balance works on the tree stage's placement estimate. On the routed top the port stages' registers stood 177.6 ps ahead of the mean (port skew) and ``axil_clk``'s registers about 130 ps after ``clk``'s mean (hold of the AXI4-Lite inputs in ``shift``).
+
+Trials
+------
+
+Region laid before global placement, 90 um long (commit 451492c). A group on the region stops the placer (GPL-0304, it counts the partitions' area against the region's), so the region's 1,864 cells were laid into its rows in the order of a first global placement and held there while the stage placed the rest. All 1,864 stood in the region, but the top's global route ended with 3,808 overflows, and the groute stage stopped (EST-0005). Of the 2,205 overflowed boxes in the router's report, 1,243 lay within 20 um of the west edge, where the pins fan into the channel, and most of the rest along the channel::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              578201        188513           32.60%             9 /  0 / 1263
+   M3              751017        261184           34.78%             0 /  7 / 760
+   M4              579028        196300           33.90%            12 /  0 / 977
+   Total          3184829        840575           26.39%            33 / 14 / 3808
+
+Region of 64 um with the hub's clock gates in groups (commits d77646e and 0e0443f). The region left the last 45 um of the channel free for the crossing. The clock tree stage's hold repair added 6,728 buffers, and 725 of them found no site (DPL-0036), because the port stages' hold buffers had to stand in the region's full rows, so the stage stopped.
+
+Hub's clock gates in groups, on the tree stage's estimate of the 90 um trial's placement. The tree builder put the 65 gates about 200 ps below the gates' root in three or four levels. In nine groups of about eight, each behind one buffer driven straight from the root, the branch balance's target fell from 669.5 to 623.3 ps.
+
+None of the three reached a routed top in time for this build, so the build below keeps the region of commit 48984b1 and the tree builder's tree for the gates (commit dd1d412).
+
+Release build
+-------------
+
+The top of commit dd1d412 was built by ``make final-fpi_top`` on the partitions of the same build (both rebuilt by make from their clock tree stage with the threshold swaps of *Clock trees of the partitions*). Its global route had no overflow, the tree stage added 6,264 hold buffers and the detailed route left no violation. The first round of post-route repair measured the routed branches and moved them to ``clk``'s mean of 605.9 ps at SS (against 661.3 ps on the top of commit 48984b1, the latches and the divider no longer delaying the hub)::
+
+   clock alignment: clk mean 605.9 ps at ss over 7823 registers
+   clock alignment: u_load_port.u_buffer.u_spare_gate.u_icg           130 registers at  557.7 ps, 2 delay buffers added
+   clock alignment: u_result_port.u_buffer.u_head_gate.u_icg          138 registers at  561.3 ps, 2 delay buffers added
+   clock alignment: u_clocking.u_axil_mux.u_mux                        47 registers at  615.5 ps, kept
+
+Its repair then brought setup at SS from -229.0 to -101.9 ps on its estimate, but its detailed route stopped three times on a pin without access, each time another scan pin, with the router's violations growing from 1,792 to 5,165, and the eco stage failed::
+
+   [ERROR DRT-1231] Pin u_load.u_buffer.head_data\[22\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_accumulate.g_lane\[0\].g_slot\[0\].sum\[80\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_load.u_buffer.head_data\[15\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0020] eco: detailed route failed: DRT-1231
+
+There was no time for another round, so the route stage's database and extraction were copied as the eco stage's output by hand, and the final stage (``flow/final.tcl``), the top's whole sign-off run (``signoff run --record``), the top's ECO revision (the commands of ``make eco-final-fpi_top``) and the top's views (the commands of ``make views``) were run by hand on it. The top of this build therefore has no post-route repair and no clock alignment. Commit e3f8015 sends such a round to the full route in a new session, which has not yet run.
+
+=============================  ========================  ========================
+Figure                         Top of commit 48984b1     Top of commit dd1d412
+=============================  ========================  ========================
+Setup slack, SS                -510.7 ps (26)            -229.5 ps (571)
+Hold slack, func / shift       -58.4 / -156.6 ps         -33.5 / -101.5 ps
+Port registers over the skew   478 of 490, 177.6 ps      128 of 490, 93.2 ps
+Clock slew, TT                 188.8 ps (40 pins)        271.4 ps (70 pins)
+Slew pins over the limit, SS   26                        114
+IR drop, top / summed          1.292% / 1.969%           1.292% / 1.969%
+Hold buffers of the tree       5,896                     6,264
+Verdict                        FAIL, 24 passed           OPEN, 26 passed
+=============================  ========================  ========================
+
+The worst setup endpoints are again the port stages' clock-gate enables (``m_result_tready`` into the result stage's gates), the clock slew again the result stage's leaf at the north margin (``u_accumulate.result_data[59]``), and the slew pins the input buffers and the long nets of the stages' cells outside their region. These follow from the region's cells standing outside it, which the trials above fixed in placement but not yet in routing. The shift hold of the AXI4-Lite inputs (-101.5 ps) and the port skew (93.2 ps) are what the alignment addresses, and it did not reach the final database.
+
+``make check-clock-tree`` on this build (timer arrival at SS with derate) reads ``clk`` at 564.9 to 755.8 ps with 190.9 ps of skew, against 523.1 to 815.3 ps and 292.2 ps on the top of commit 48984b1, and ``axil_clk`` at 707.2 ps, which meets its 714 ps for the first time. The partitions spread over 35.1 ps (search) and 44.9 ps (slices). The latest sinks are the hub's gated registers, which the gate groups of the trial above shorten. ``make check-flat-timing`` fails in all four runs with the top's own misses (setup -213.4 ps at SS in ``func``, hold -120.1 ps at SS in ``shift``), and the ECO revision's runs read within 2 ps of the base's.

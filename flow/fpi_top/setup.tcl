@@ -13,11 +13,8 @@ set groute_repair 0
 set east_mouth_length 30.0
 
 # stream port registers in the west channel, selected by instance name
-# The stages' 1,864 cells take about 350 um2 (625 registers and clock gates).
-# A region 40 um long holds 388 um2 and overflowed. One of 90 um (900 um2) put
-# cells along the whole channel, and the top's global route ended with 3,808
-# overflows in and around it, so 64 um (630 um2) leave the last 45 um before the
-# hub free for the crossing.
+# The stages' 1,864 cells take about 350 um2 (625 registers and clock gates),
+# more than the region's 388 um2, and the placer leaves the rest outside it.
 set port_register_prefixes {u_load_port. u_dense_port. u_result_port.}
 set port_region_length 40.0
 set port_region_spill 10.8
