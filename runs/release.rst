@@ -1,0 +1,16 @@
+Release runs
+============
+
+``signoff run --release`` applies the release bars, under which nothing may be open and only the design's own bench counts for coverage and mutants. It was run by hand on each configuration of the build of commit dd1d412, with its own ``--out`` folder under ``build/signoff-release``.
+
+====================  ================================================================================
+Configuration         Verdict
+====================  ================================================================================
+``fpi_slice``         SIGNOFF PASS, 29 passed
+``fpi_search``        SIGNOFF PASS, 29 passed
+``fpi_slice_eco``     SIGNOFF FAIL, 29 passed, ``mutants`` failed: 22 of 30 caught (73.3%, at least 85)
+``fpi_top``           SIGNOFF FAIL, 25 passed, failed: slack, clocks, electrical, levels, record
+``fpi_top_eco``       SIGNOFF FAIL, 25 passed, failed: routing, slack, clocks, electrical, levels, record
+====================  ================================================================================
+
+The ECO slice's mutants are caught by its own slice testbench (``eco/fpi_slice_tb.sv``), which is an extra bench and does not count at a release. Through the top's ports neither condition of the ECO rule can be reached, so the top's testbench cannot catch them (*Mutants that the testbench cannot catch*). The tops fail the open items of ``signoff/pending``, which a release does not accept, and two more. ``levels`` found no run of the partitions' own that had judged their GDS (``fpi_search: no run of its own has judged this GDS``), since the partitions' release runs wrote to ``build/signoff-release`` and not to ``build/signoff``, and without them ``record`` read the top's power as 15.621 mW against the recorded 187.04 mW. Release runs of the partitions in the folders that the top's ``levels`` reads were not tried. Release 1.0 is not made.
