@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+add_keepouts
 global_route -start_incremental
 step_done read
 

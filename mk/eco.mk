@@ -21,16 +21,20 @@ eco-synth-fpi_slice: eco-rtl
 # The patched block takes the place of the routed one, and the flow's own
 # post-route repair and final stage run on it, with one round of repair. The
 # patched testbench is made too, since the ECO's sign-off runs it.
-eco-final-fpi_slice: eco-synth-fpi_slice eco-tb final-fpi_slice
-	$(call run_stage,eco/fpi_slice,route,$(ECO_BUILD)/fpi_slice/5_route.odb,$(call STAMP,eco/fpi_slice,synth) $(call STAMP,fpi_slice,final) flow/eco_functional.tcl flow/eco_cones.tcl flow/clock_leaves.tcl flow/checks.tcl flow/report.tcl $(call SDC,fpi_slice) $(ECO_SETUP),$(OPENROAD) flow/eco_functional.tcl)
-	$(call run_stage,eco/fpi_slice,eco,$(ECO_BUILD)/fpi_slice/5_2_eco.odb,$(call STAMP,eco/fpi_slice,route) flow/eco.tcl flow/checks.tcl flow/report.tcl $(call SDC,fpi_slice) $(ECO_SETUP),ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
+eco-final-fpi_slice: eco-synth-fpi_slice eco-tb abstract-fpi_slice
+	$(call run_stage,eco/fpi_slice,route,$(ECO_BUILD)/fpi_slice/5_route.odb,$(call STAMP,eco/fpi_slice,synth) $(call STAMP,fpi_slice,final) $(call STAMP,fpi_slice,abstract) flow/eco_functional.tcl flow/eco_cones.tcl flow/clock_leaves.tcl flow/checks.tcl flow/report.tcl $(call SDC,fpi_slice) $(ECO_SETUP),$(OPENROAD) flow/eco_functional.tcl)
+	$(call run_stage,eco/fpi_slice,eco,$(ECO_BUILD)/fpi_slice/5_2_eco.odb,$(call STAMP,eco/fpi_slice,route) flow/eco.tcl flow/eco/fpi_slice/eco.tcl flow/checks.tcl flow/report.tcl $(call SDC,fpi_slice) $(ECO_SETUP),ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco/fpi_slice,final,$(ECO_BUILD)/fpi_slice/6_final.gds,$(call STAMP,eco/fpi_slice,eco) flow/final.tcl flow/gds.py flow/checks.tcl $(ECO_SETUP),$(OPENROAD) flow/final.tcl)
 
 .PHONY: eco-rtl eco-synth-fpi_slice eco-final-fpi_slice
 
-# The ECO slice's abstract, one session a corner, for the top's ECO revision.
+# The ECO slice's abstract, one session a corner, for the top's ECO revision. The
+# top keeps the wires it routed against the base abstract, so the ECO's
+# obstructions must lie inside the base's.
 eco-abstract-fpi_slice: eco-final-fpi_slice
-	$(call run_stage,eco/fpi_slice,abstract,$(ECO_BUILD)/fpi_slice/abstract/fpi_slice_ff.lib,$(call STAMP,eco/fpi_slice,final) flow/abstract.tcl $(call SDC,fpi_slice) $(ECO_SETUP),for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
+	$(call run_stage,eco/fpi_slice,abstract,$(ECO_BUILD)/fpi_slice/abstract/fpi_slice_ff.lib,$(call STAMP,eco/fpi_slice,final) $(call STAMP,fpi_slice,abstract) flow/abstract.tcl scripts/check_abstract_envelope.py $(call SDC,fpi_slice) $(ECO_SETUP),\
+	  for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done && \
+	  python3 scripts/check_abstract_envelope.py $(BUILD)/fpi_slice/abstract/fpi_slice.lef $(ECO_BUILD)/fpi_slice/abstract/fpi_slice.lef)
 
 # The top's ECO revision keeps the base top's layout and merges its GDS with the
 # ECO slice's. Its design description is written by scripts/eco_design.py.
