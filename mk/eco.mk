@@ -47,3 +47,15 @@ designs/fpi_top_eco.json: design.json scripts/eco_design.py
 	python3 scripts/eco_design.py
 
 .PHONY: eco-abstract-fpi_slice eco-final-fpi_top
+
+# The envelope check must fail on an abstract whose obstructions reach 45 nm
+# further north than the base's, as the first ECO slice's did.
+check-bad-inputs-envelope: abstract-fpi_slice
+	@mkdir -p $(BUILD)/checks
+	@awk '/^  OBS/ { inside = 1 } inside && $$1 == "RECT" { $$5 = sprintf("%.3f", $$5 + 0.045); $$0 = "     " $$0 } { print }' \
+	  $(BUILD)/fpi_slice/abstract/fpi_slice.lef > $(BUILD)/checks/fpi_slice_envelope_bad.lef
+	@if python3 scripts/check_abstract_envelope.py $(BUILD)/fpi_slice/abstract/fpi_slice.lef $(BUILD)/checks/fpi_slice_envelope_bad.lef; then \
+	  echo "the envelope check passed an abstract that reaches outside the base's"; exit 1; fi
+	@echo "the envelope check failed the bad abstract"
+
+.PHONY: check-bad-inputs-envelope

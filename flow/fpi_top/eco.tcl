@@ -147,7 +147,19 @@ proc align_undelay_after {inst count} {
   return $removed
 }
 
-set latencies [align_latencies]
+# The session holds every corner, which mixes them in axil_clk's latency (615.5
+# ps here against 659.1 ps at sign-off on the top of commit dd1d412), so the
+# figures come from a session of the slow corner alone. This session's own
+# measurement only names the pins.
+align_latencies
+set arrival_file $report_dir/clock_arrivals_$round.tcl
+set ::env(ARRIVAL_DATABASE) $source_database
+set ::env(ARRIVAL_SPEF) $source_spef
+set ::env(ARRIVAL_FILE) $arrival_file
+exec openroad -threads 4 -no_init -exit $flow_dir/fpi_top/clock_arrivals.tcl >& $report_dir/clock_arrivals_$round.log
+source $arrival_file
+set mux_arrivals [dict get $arrivals mux]
+set latencies [dict remove $arrivals mux]
 if {![dict exists $latencies clk]} {
   utl::error FLW 40 "clock alignment: no clk latency at $align_corner"
 }
@@ -171,6 +183,9 @@ foreach inst $align_locked {
 # stream port stages, by branch root
 set branches [dict create]
 dict for {pin latency} [dict get $latencies clk] {
+  if {![info exists ::align_pins($pin)]} {
+    utl::error FLW 43 "clock alignment: $pin of the slow corner's session is not a register clock pin here"
+  }
   set iterm [sta::sta_to_db_pin $::align_pins($pin)]
   if {$iterm eq "NULL" || $iterm eq ""} {
     continue
@@ -197,21 +212,6 @@ dict for {root_name values} $branches {
   lappend moves [list $root_name [align_mean $values] [llength $values] [align_input [$block findInst $root_name]]]
 }
 
-# axil_clk's registers, from the clock mux's output
-if {[dict exists $latencies axil_clk]} {
-  # the multiplexer whose output starts axil_clk's tree, in function and in test
-  set mux_name u_clocking.u_axil_mux.u_mux
-  set mux_net [[[$block findInst $mux_name] findITerm Y] getNet]
-  set mux_loads {}
-  foreach iterm [$mux_net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend mux_loads $iterm
-    }
-  }
-  set axil_values [dict values [dict get $latencies axil_clk]]
-  lappend moves [list $mux_name [align_mean $axil_values] [llength $axil_values] $mux_loads]
-}
-
 foreach move $moves {
   lassign $move name mean count iterms
   set offset [expr {$mean - $target}]
@@ -235,5 +235,46 @@ foreach move $moves {
       set removed [align_undelay_after $inst $buffers]
     }
     puts [format "clock alignment: %-48s %4d registers at %6.1f ps, %d of %d delay buffers taken out" $name $count $mean $removed $buffers]
+  }
+}
+
+# axil_clk's registers
+# They are clocked through the multiplexer, from the divider in function (A2)
+# and from clk in test (B2). The shift hold miss of the AXI4-Lite inputs on the
+# top of commit dd1d412 (-101.5 ps) was the test input reached 36.2 ps after the
+# function input, on top of axil_clk's registers 53.2 ps after clk's mean. A
+# shift common to both modes comes out of the chain behind the multiplexer, and
+# each mode's remainder is taken at its own input.
+if {[dict exists $latencies axil_clk]} {
+  set mux_name u_clocking.u_axil_mux.u_mux
+  set mux [$block findInst $mux_name]
+  set axil_values [dict values [dict get $latencies axil_clk]]
+  set axil_mean [align_mean $axil_values]
+  set function_offset [expr {$axil_mean - $target}]
+  set test_offset [expr {$function_offset + [dict get $mux_arrivals B2] - [dict get $mux_arrivals A2]}]
+  puts [format "clock alignment: %-48s %4d registers at %6.1f ps in function, %6.1f ps in test" $mux_name [llength $axil_values] $axil_mean [expr {$target + $test_offset}]]
+  set counts [dict create]
+  foreach {mode offset} [list function $function_offset test $test_offset] {
+    dict set counts $mode [expr {abs($offset) < $align_tolerance_ps ? 0 : int(round($offset / $delay_buffer_ps))}]
+  }
+  set common 0
+  if {[dict get $counts function] > 0 && [dict get $counts test] > 0} {
+    set common [align_undelay_after $mux [expr {min([dict get $counts function], [dict get $counts test])}]]
+    puts "clock alignment: $mux_name $common delay buffers taken out behind it"
+  }
+  lassign [$mux getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach {mode input} {function A2 test B2} {
+    set count [expr {[dict get $counts $mode] - ($common > 0 ? $common : 0)}]
+    if {$count > 0} {
+      set removed [align_undelay_before [$mux findITerm $input] $count]
+      puts "clock alignment: $mux_name/$input ($mode) $removed of $count delay buffers taken out"
+    } elseif {$count < 0} {
+      align_delay [get_pins $mux_name/$input] $location [expr {-$count}]
+      puts "clock alignment: $mux_name/$input ($mode) [expr {-$count}] delay buffers added"
+    } else {
+      puts "clock alignment: $mux_name/$input ($mode) kept"
+    }
   }
 }
