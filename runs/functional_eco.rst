@@ -114,6 +114,17 @@ IR drop                         0.298%                          0.314%
 
 ``frozen`` counts the fill and tap cells that the final stage put back around the new cells, so it reads more cells added and moved than the script. ``make scan-shift-eco`` passed the ECO slice's netlist (4 of 4 chains, 447 to 448 flops), and ``make four-state-eco`` passed the ECO revision's RTL and a netlist of it (none of 12 control outputs unknown).
 
+Envelope of the base abstract
+-----------------------------
+
+The top's ECO revision keeps the wires that the top routed against the base slice's abstract, whose obstructions are one rectangle on each layer, the span of the base's shapes (to y = 86.684 um). On the slice of commit d77646e the ECO's net ``eco_net_43`` was routed one track further north, the ECO abstract's rectangles reached 86.729 um, and the top's sign-off found three spacing markers against them along ``u_slice0``'s north edge. The ECO now routes with blockages over the margin outside the base abstract's span, one spacing clear of it on M2 to M6, in its functional route and in its repair round, and they come off before a database is written. ``scripts/check_abstract_envelope.py`` then compares the two abstracts in the ECO abstract stage::
+
+   eco: 15 blockages outside the base abstract's envelope
+   eco: 246 cells added, 0 moved, 142 removed, 246 added or moved
+   PASS 12 obstructions on 12 layers lie inside the base abstract's, 433 pins alike
+
+The check failed the previous ECO abstract (each of the 12 layers at 86.729 against 86.684 um), and ``make check-bad-inputs-envelope`` plants the same 45 nm on a copy of the base abstract and passes only when the check fails. ``make signoff-fpi_slice_eco SIGNOFF_FLAGS=--record`` on the rebuilt ECO slice (partitions of commit dd1d412, flow of commit c696843) ended SIGNOFF PASS with 29 checks passed, setup +32.5 ps, hold +9.7 ps, ``eco_cells`` 272 (264 added, 8 moved as ``frozen`` counts them), clock skew 41.5 ps and IR drop 0.314%, the figures of the slice of commit d77646e within 0.1 ps.
+
 Not checked
 -----------
 

@@ -1,32 +1,32 @@
 name,figure,value
 fpi_search,bench_dense_cycles,4529
 fpi_search,bench_load_gather_cycles,8568
-fpi_search,cell_area_um2,5606.77
+fpi_search,cell_area_um2,5617.19
 fpi_search,core_area_um2,15598.9
 fpi_search,die_area_um2,16330.5
 fpi_search,excepted_endpoints,0
 fpi_search,exceptions,4
-fpi_search,hold_slack_ns,0.00293
+fpi_search,hold_slack_ns,0.003049
 fpi_search,period_ns,0.937
-fpi_search,power_mw,68.6566
-fpi_search,setup_slack_ns,0.020102
+fpi_search,power_mw,68.6607
+fpi_search,setup_slack_ns,0.029256
 fpi_search,synth_cells,33920
 fpi_search,timed_endpoints,25972
-fpi_search,wire_length_um,220670
+fpi_search,wire_length_um,220740
 fpi_slice,bench_dense_cycles,4529
 fpi_slice,bench_load_gather_cycles,8568
-fpi_slice,cell_area_um2,1805.84
+fpi_slice,cell_area_um2,1806.74
 fpi_slice,core_area_um2,8902.31
 fpi_slice,die_area_um2,9422.38
 fpi_slice,excepted_endpoints,0
 fpi_slice,exceptions,4
-fpi_slice,hold_slack_ns,0.009438
+fpi_slice,hold_slack_ns,0.009906
 fpi_slice,period_ns,0.937
-fpi_slice,power_mw,25.6861
-fpi_slice,setup_slack_ns,0.025429
+fpi_slice,power_mw,25.6906
+fpi_slice,setup_slack_ns,0.012246
 fpi_slice,synth_cells,9552
 fpi_slice,timed_endpoints,8810
-fpi_slice,wire_length_um,124884
+fpi_slice,wire_length_um,125097
 fpi_slice_eco,bench_dense_cycles,4529
 fpi_slice_eco,bench_load_gather_cycles,8552
 fpi_slice_eco,cell_area_um2,1818.8
@@ -35,13 +35,13 @@ fpi_slice_eco,die_area_um2,9422.38
 fpi_slice_eco,eco_cells,272
 fpi_slice_eco,excepted_endpoints,0
 fpi_slice_eco,exceptions,4
-fpi_slice_eco,hold_slack_ns,0.009659
+fpi_slice_eco,hold_slack_ns,0.009658
 fpi_slice_eco,period_ns,0.937
-fpi_slice_eco,power_mw,25.6956
-fpi_slice_eco,setup_slack_ns,0.03251
+fpi_slice_eco,power_mw,25.6962
+fpi_slice_eco,setup_slack_ns,0.032522
 fpi_slice_eco,synth_cells,9558
 fpi_slice_eco,timed_endpoints,8830
-fpi_slice_eco,wire_length_um,127821
+fpi_slice_eco,wire_length_um,127805
 fpi_top,bench_dense_cycles,4529
 fpi_top,bench_load_gather_cycles,8568
 fpi_top,cell_area_um2,6488.61

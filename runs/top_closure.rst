@@ -153,3 +153,23 @@ Verdict                        FAIL, 24 passed           OPEN, 26 passed
 The worst setup endpoints are again the port stages' clock-gate enables (``m_result_tready`` into the result stage's gates), the clock slew again the result stage's leaf at the north margin (``u_accumulate.result_data[59]``), and the slew pins the input buffers and the long nets of the stages' cells outside their region. These follow from the region's cells standing outside it, which the trials above fixed in placement but not yet in routing. The shift hold of the AXI4-Lite inputs (-101.5 ps) and the port skew (93.2 ps) are what the alignment addresses, and it did not reach the final database.
 
 ``make check-clock-tree`` on this build (timer arrival at SS with derate) reads ``clk`` at 564.9 to 755.8 ps with 190.9 ps of skew, against 523.1 to 815.3 ps and 292.2 ps on the top of commit 48984b1, and ``axil_clk`` at 707.2 ps, which meets its 714 ps for the first time. The partitions spread over 35.1 ps (search) and 44.9 ps (slices). The latest sinks are the hub's gated registers, which the gate groups of the trial above shorten. ``make check-flat-timing`` fails in all four runs with the top's own misses (setup -213.4 ps at SS in ``func``, hold -120.1 ps at SS in ``shift``), and the ECO revision's runs read within 2 ps of the base's.
+
+Fourth attempt at the stream port region (trial)
+================================================
+
+The cause of the 90 um trial's overflow was looked for first, with quick global routes at the stage's layer settings on that trial's databases. Its placed block routed with no overflow, so the overflow came with the clock tree. On its tree database (before hold repair) the router found 716 overflows: 37 nets whose M4 pins lay beyond the channel (the pins at three tracks spanned 85.1 to 109.0 um against a channel of 90.9 to 103.0 um) ran east over the slices through boxes without capacity instead of turning in the margin, and the rest stood at x = 9 to 20 and 80 to 90 um. Besides the members, 1,269 other cells (204 um2) stood in the region's and spill rows and took the free sites, and on the release build 1,672 hold buffers (124 um2) stand on the port stages' nets.
+
+The trial (branch ``trial/region-50um``, commit 1934f8f, not in the build) took each of these up: a region of 50 um with 16.2 um of spill rows, the members laid into their strips from the west with one free site between neighbours so that each row keeps a free span at its east end, a placement blockage over the region and spill rows while the stage's global placement runs, removed as soon as it returns, the members freed right after it, and the M4 stream pins two tracks apart (89.1 to 105.0 um).
+
+==============================================  ======================  =====================
+Figure                                          90 um trial             50 um trial
+==============================================  ======================  =====================
+Members outside the region, farthest            0, 91.7 um              0, 55.3 um
+Other cells in the region and spill rows        1,269 (204 um2)         267 (29.6 um2)
+Overflow, quick route of the placed block       0                       202
+Hold buffers of the tree stage, without a site  n/a                     178 of 5,262
+Place stage setup into the port stages, SS      +134.7 ps               +128.3 ps
+==============================================  ======================  =====================
+
+The clock tree stage stopped on DPL-0036 (91 result stage registers, 25 load stage registers and 24 hold buffers among the 178 cells), so the trial reached no global route after the tree. The placed block's overflow lay at the region's east end (x = 40 to 55 um), where 613 to 702 nets cross the channel on M2, M4 and M6 against about 565 tracks, beside a column of supply via stacks at x = 51.45 um. Lighter strips at the region's east end, or a longer region with more spill rows, were not tried.
+
