@@ -68,7 +68,7 @@ fpi_top_eco,exceptions,6
 fpi_top_eco,hold_slack_ns,-0.101478
 fpi_top_eco,max_delays_ns,0.937
 fpi_top_eco,period_ns,0.937
-fpi_top_eco,power_mw,186.734
+fpi_top_eco,power_mw,186.736
 fpi_top_eco,setup_slack_ns,-0.229531
 fpi_top_eco,synth_cells,29233
 fpi_top_eco,timed_endpoints,33464

@@ -173,3 +173,35 @@ Place stage setup into the port stages, SS      +134.7 ps               +128.3 p
 
 The clock tree stage stopped on DPL-0036 (91 result stage registers, 25 load stage registers and 24 hold buffers among the 178 cells), so the trial reached no global route after the tree. The placed block's overflow lay at the region's east end (x = 40 to 55 um), where 613 to 702 nets cross the channel on M2, M4 and M6 against about 565 tracks, beside a column of supply via stacks at x = 51.45 um. Lighter strips at the region's east end, or a longer region with more spill rows, were not tried.
 
+Post-route repair with the full route
+=====================================
+
+``make final-fpi_top`` ran the top again on the partitions of this build with the flow of commit 4798187, whose post-route repair measures the clock alignment in a session of the slow corner alone, aligns ``axil_clk`` in both modes at the clock multiplexer's inputs, and sends a round whose detailed route stops three times on DRT-1231 to a full route in a session of its own. The stages up to the detailed route gave the route of commit dd1d412 again (the same alignment figures, to 0.1 ps). Round 1 read, on the repair's own estimate::
+
+   eco: round1_before   ss  setup  -229.0 ps at  574 endpoints  hold    -4.1 ps at   98 endpoints
+   clock alignment: u_clocking.u_axil_mux.u_mux     47 registers at  659.1 ps in function,  693.0 ps in test
+   clock alignment: u_clocking.u_axil_mux.u_mux 3 delay buffers taken out behind it
+   clock alignment: u_clocking.u_axil_mux.u_mux/B2 (test) 1 of 1 delay buffers taken out
+   eco: round1_repaired ss  setup   -10.4 ps at   49 endpoints  hold     0.0 ps at    0 endpoints
+   eco: round1_repaired ff  setup     0.0 ps at    0 endpoints  hold   -57.8 ps at   15 endpoints
+
+Its incremental detailed route stopped three times on DRT-1231, on the same scan pins as before (``u_load.u_buffer.head_data[22]/SI`` first), and the full route in a new session took 1,810 s and left no violation. The routed block then read setup -22.7 ps at SS, but hold -157.5 ps at SS and 106 pins over the slew limit, where the estimate had read none. Round 2 found 721 cells without a site after its repair and legalized only after freeing 2,829 cells around them (762 s), its incremental global route took 1,063 s, and its detailed route started with 96,094 violations and stopped again on DRT-1231. It was stopped there, so the eco stage has no stamp and the final stage did not run by make.
+
+Round 1's routed block was then taken through the final stage (``flow/final.tcl``) and a whole ``signoff run`` by hand, outside ``build/``, to judge the change:
+
+=============================  ========================  =========================================
+Figure                         Top of commit dd1d412     Round 1 of commit 4798187, full route
+=============================  ========================  =========================================
+Setup slack, SS                -229.5 ps (571)           -534.7 ps (178), ``s_dense_tdata[25]``
+Output setup, SS               -100.6 ps (3)             -495.7 ps (17), ``m_result_tdata[99]``
+Hold slack, func               -33.5 ps                  -183.4 ps (FF), result stage scan path
+Hold slack, AXI4-Lite, shift   -101.5 ps                 -20.0 ps
+Port skew, SS                  93.2 ps (128 of 490)      197.2 ps (48 of 490)
+Clock slew, TT                 271.4 ps (70 pins)        755.3 ps (70 pins)
+Slew pins over the limit, SS   114                       106, worst 1,476 ps (``wire671/A``)
+Wire length                    467,490 um                489,500 um
+Verdict                        OPEN, 26 passed           FAIL (``record``), 25 passed
+=============================  ========================  =========================================
+
+The alignment did its part: ``axil_clk``'s registers moved to 610.1 ps in function and 625.8 ps in test against ``clk``'s mean of 614.2 ps (round 2's measurement), and the AXI4-Lite shift hold miss fell from -101.5 to -20.0 ps. Round 2 would have taken one more delay buffer out ahead of the test input. The rest is worse. The full route placed the repair's buffers on wires the estimate had not foreseen: the dense stage's cells stand in the east channel, 200 um from their pins, and ``s_dense_tdata[25]`` now drives 73 fF straight into a repeater (537 ps at the port), and the result stage's clock leaf at the north margin rose to 755 ps of slew, which is the func hold miss in the result stage's scan chain and the port skew. Both follow from the stages' cells standing outside their region. The repair's estimate (setup -10.4 ps) therefore says little about this top until the stages stand beside their pins, and the full route does not give back the route stage's quality on it. The second round's buffers named ``clock_align_*`` could not be taken out again, since only the tree's ``clock_delay_*`` cells were counted as delay buffers; the alignment now counts both.
+

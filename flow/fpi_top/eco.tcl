@@ -100,8 +100,9 @@ proc align_remove {buffer} {
   odb::dbNet_destroy $net
 }
 
+# The tree stage's delay buffers and the first round's own can both come out.
 proc align_is_delay {inst} {
-  return [expr {$inst ne "NULL" && [string match {clock_delay_*} [$inst getName]]}]
+  return [expr {$inst ne "NULL" && [regexp {^clock_(delay|align)_} [$inst getName]]}]
 }
 
 # Up to count delay buffers of the chain just ahead of a pin.
