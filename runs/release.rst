@@ -14,3 +14,21 @@ Configuration         Verdict
 ====================  ================================================================================
 
 The ECO slice's mutants are caught by its own slice testbench (``eco/fpi_slice_tb.sv``), which is an extra bench and does not count at a release. Through the top's ports neither condition of the ECO rule can be reached, so the top's testbench cannot catch them (*Mutants that the testbench cannot catch*). The tops fail the open items of ``signoff/pending``, which a release does not accept, and two more. ``levels`` found no run of the partitions' own that had judged their GDS (``fpi_search: no run of its own has judged this GDS``), since the partitions' release runs wrote to ``build/signoff-release`` and not to ``build/signoff``, and without them ``record`` read the top's power as 15.621 mW against the recorded 187.04 mW. Release runs of the partitions in the folders that the top's ``levels`` reads were not tried. Release 1.0 is not made.
+
+Release runs in the sign-off folders
+------------------------------------
+
+The release runs were made again on the build of commit dd1d412 with the ECO slice and ECO top of commit c696843 (commit 477db38), this time each into its own folder under ``build/signoff``, where a top's ``levels`` reads its partitions' runs. The partitions ran first, then both tops.
+
+====================  ================================================================================
+Configuration         Verdict
+====================  ================================================================================
+``fpi_slice``         SIGNOFF PASS, 29 passed
+``fpi_search``        SIGNOFF PASS, 29 passed
+``fpi_slice_eco``     SIGNOFF FAIL, 29 passed, ``mutants`` failed (the top's bench alone, as above)
+``fpi_top``           SIGNOFF FAIL, 27 passed, failed: slack, clocks, electrical
+``fpi_top_eco``       SIGNOFF FAIL, 27 passed, failed: slack, clocks, electrical, levels
+====================  ================================================================================
+
+``levels`` and ``record`` now pass on the base top, which fails only its open items. The ECO top passes ``routing`` and ``record``, and its ``levels`` fails because the ECO slice's own release run fails (``build/signoff/fpi_slice_eco/report.json says FAIL``). Release 1.0 is not made.
+
