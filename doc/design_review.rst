@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, and findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, and finding R22 from the whole sign-off run of the top of commit dd1d412. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
 
 .. list-table::
    :header-rows: 1
@@ -117,5 +117,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A lock-up latch on the hub's root net, and the divider's register on the divider's, each made its net a leaf of one early sink, and the leaf balance put four delay buffers (about 90 ps) ahead of the whole hub and of the divider.
      - Lock-up latches join the register group, and the divider's register is left out of the leaf balance.
      - ``make check-clock-tree``
+   * - R22
+     - high
+     - The port stages' entries were behind clock gates, which the tree clocks ahead of their registers. On the top of commit dd1d412 the result stage's gates were clocked at 320 ps against a mean of 653 ps, and ``m_result_tready`` missed setup at their enables by 229.5 ps at SS, ``s_load_tdata`` and the core reset by up to 150.6 ps at the load stage's gates and control registers.
+     - The stages hold their entries with enable muxes (``GATED`` of the skid buffer at 0), so every stream input ends at a register that the tree balances to the mean.
+     - ``slack`` (setup) and ``clocks`` (port skew) of the top's whole sign-off run
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.

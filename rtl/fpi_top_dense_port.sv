@@ -28,7 +28,8 @@ module fpi_top_dense_port (
   assign pop = point_valid && point_ready;
 
   fpi_top_skid #(
-    .WIDTH (33)
+    .WIDTH (33),
+    .GATED (1'b0)
   ) u_buffer (
     .clk         (clk),
     .reset_n     (reset_n),

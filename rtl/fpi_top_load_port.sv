@@ -34,7 +34,8 @@ module fpi_top_load_port (
   assign pop = load_valid && load_ready;
 
   fpi_top_skid #(
-    .WIDTH (130)
+    .WIDTH (130),
+    .GATED (1'b0)
   ) u_buffer (
     .clk         (clk),
     .reset_n     (reset_n),

@@ -31,7 +31,8 @@ module fpi_top_result_port (
   assign pop = m_result_tvalid && m_result_tready;
 
   fpi_top_skid #(
-    .WIDTH (138)
+    .WIDTH (138),
+    .GATED (1'b0)
   ) u_buffer (
     .clk         (clk),
     .reset_n     (reset_n),

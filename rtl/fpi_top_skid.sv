@@ -1,5 +1,10 @@
 module fpi_top_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  // GATED = 0 holds the entries with enable muxes instead of clock gates. The
+  // stream port stages use it: a clock gate is clocked ahead of its registers, so
+  // an enable that comes from a port had about 100 ps of its budget left at the
+  // gate, where a register at the mean clock arrival leaves the whole budget.
+  parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -57,29 +62,45 @@ module fpi_top_skid #(
   end
 
   // data entries
-  fpi_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (take_spare || take_input),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  // The data select is the spare's valid register, not the pop. The entry is
+  // written only when the two agree, and the pop, which can come from a port, then
+  // drives one enable instead of a select for every bit.
+  if (GATED) begin : g_gated
+    fpi_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (take_spare || take_input),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
 
-  // The data select is the spare's valid register, not the pop. The gate opens only
-  // when the two agree, and the pop, which can come from a port, then drives one
-  // gate enable instead of a select for every bit.
-  always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : push_data;
-  end
+    always_ff @(posedge head_clk) begin
+      head_data <= spare_valid ? spare_data : push_data;
+    end
 
-  fpi_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (fill_spare),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
+    fpi_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (fill_spare),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= push_data;
+    always_ff @(posedge spare_clk) begin
+      spare_data <= push_data;
+    end
+  end else begin : g_enabled
+    // scan_en needs no term here: in shift the scan mux takes the flop's input
+    assign head_clk = clk;
+    assign spare_clk = clk;
+
+    always_ff @(posedge clk) begin
+      if (take_spare || take_input)
+        head_data <= spare_valid ? spare_data : push_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_spare)
+        spare_data <= push_data;
+    end
   end
 
 endmodule
