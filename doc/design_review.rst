@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, and finding R22 from the whole sign-off run of the top of commit dd1d412. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, finding R22 from the whole sign-off run of the top of commit dd1d412, and findings R23 to R26 from a review of the stages' enable muxes, given only the requirements, the interface and the plan, with nothing run. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,27 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R22
      - high
      - The port stages' entries were behind clock gates, which the tree clocks ahead of their registers. On the top of commit dd1d412 the result stage's gates were clocked at 320 ps against a mean of 653 ps, and ``m_result_tready`` missed setup at their enables by 229.5 ps at SS, ``s_load_tdata`` and the core reset by up to 150.6 ps at the load stage's gates and control registers.
-     - The stages hold their entries with enable muxes (``GATED`` of the skid buffer at 0), so every stream input ends at a register that the tree balances to the mean.
+     - The stages' entries load whenever they are free (``EAGER`` of the skid buffer), so no gate enable depends on a port's valid, and the result stage's head, whose enable is the pop from ``m_result_tready``, is held by enable muxes (``HEAD_GATED`` at 0), so that input ends at registers that the tree balances to the mean.
      - ``slack`` (setup) and ``clocks`` (port skew) of the top's whole sign-off run
+   * - R23
+     - high
+     - Enable muxes on all six entries add about 600 cells (66 um2) to the stages, which takes the 388 um2 region from about 90% to 103% full before the enable trees, clock and scan-enable buffers and hold buffers. The region and its spill rows hold 494 um2 at full density. A first build with muxes on every entry stopped in the tree stage, where 19 hold buffers found no site (DPL-0036).
+     - Only the result stage's head needs an enable from a port. Every entry loads whenever it is free, the valid flags alone follow the port, and the other five entries stay behind clock gates whose enables come from registers and the hub. The tree stage of the top legalizes cells that find no site again with a reach of 108 um. The region's size stays open with R19.
+     - the placement stage's own count of the region's cells
+   * - R24
+     - medium
+     - At FF the shortest input path (the outside ``BUFx2`` and one mux, about 21 ps) must cover 8 ps of uncertainty, about 15 ps of OCV and the flop's hold, and an output leaves about 20 ps after its register's edge against an external minimum of 0. A branch balanced at SS alone then stands 15 to 31 ps early at FF, where the wire share of the trunk does not shrink.
+     - Open. The post-route balance measures at SS alone, and hold repair covers the rest in the stages' rows.
+     - ``slack`` (hold at FF) of the top's whole sign-off run
+   * - R25
+     - medium
+     - Ungated, the stages' 620 flops would draw about 1 mW more than gated, about 17 uA/um2 in the region against the hub grid's share of the top's drop. With entries that load whenever they are free, the result stage's head and every spare, which is empty in most cycles, still clock in most cycles. These are estimates.
+     - Open. The top's IR check judges the region with the rest of the top.
+     - ``ir`` of the top's whole sign-off run
+   * - R26
+     - low
+     - ``m_result_tready`` now ends at register inputs at the mean arrival rather than at clock gates clocked about 330 ps early, so it gains a hold check, which fails at FF for a branch more than about 33 ps late.
+     - Hold repair on the pop's tree.
+     - ``slack`` (hold) of the top's whole sign-off run
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.

@@ -1,15 +1,15 @@
 Mutants that the testbench cannot catch
 =======================================
 
-The mutants check of ``fpi_top`` draws its mutants from the RTL and runs the top-level testbench on each of them. Two of the drawn mutants change nothing at the ports of ``fpi_top`` under any input, but the proof in the check does not finish on them, so they stand as survivors. The argument for each is given here from the RTL. The other two survivors of the same draw are caught by checks in the runs ``test=overlap`` and ``test=joint_reset``.
+The mutants check of ``fpi_top`` draws its mutants from the RTL and runs the top-level testbench on each of them. Two of the drawn mutants change nothing at the ports of ``fpi_top`` under any input, but the proof in the check does not finish on them, so they stand as survivors. The argument for each is given here from the RTL. The draw moves when the RTL gains expressions. With the enable muxes of the stream port stages (commit bf815ea) mutants 17 and 19 of the earlier draw became 18 and 20, and ``signoff run --only mutants`` on that RTL caught every other mutant of the draw. Two survivors of an earlier draw, 27 and 106 below, are caught by checks in the runs ``test=overlap`` and ``test=joint_reset``, which stay in the testbench.
 
 ======  ================================================  ====================================================
 Mutant  Change                                            Outcome
 ======  ================================================  ====================================================
-17      ``rtl/fpi_search_top3.sv:41``, bit 10 of the      equivalent at the ports of ``fpi_search`` and
+18      ``rtl/fpi_search_top3.sv:41``, bit 10 of the      equivalent at the ports of ``fpi_search`` and
         constant ``a_key[2]`` inverted in                 ``fpi_top``
         ``u_search.u_best.quad[0].u_merge``
-19      ``rtl/fpi_slice_products.sv:43``, weight bit 7    equivalent at the ports of ``fpi_top``, and at the
+20      ``rtl/fpi_slice_products.sv:43``, weight bit 7    equivalent at the ports of ``fpi_top``, and at the
         stuck at 0 in ``plus_two_next`` of the top        ports of ``fpi_slice`` for every weight from 0 to
         digit in ``u_slice1``                             256
 27      ``rtl/fpi_slice_bank_enable.sv:15``,              caught by ``test=overlap``
@@ -19,14 +19,14 @@ Mutant  Change                                            Outcome
         stuck at 0                                        the RTL
 ======  ================================================  ====================================================
 
-Empty place of a quad merge (17)
+Empty place of a quad merge (18)
 --------------------------------
 
 In the two quad merges of ``fpi_search_best`` the third place of list a is tied off (``a_valid[2]`` and ``a_distance[2]`` are 0), so ``a_key[2]`` is the constant 2^18, and the mutant makes it 2^18 + 2^10. ``b_key[0]`` is below 2^18 for a valid entry and exactly 2^18 for an empty one, because ``fpi_search_best`` clears the distance of an empty lane. The compare ``b0_before_a2`` therefore changes only when both lanes of pair 1 (lanes 2 and 3) are empty. Third place then takes ``b_entry[0]`` instead of the tied-off ``a_entry[2]``. Both entries have valid 0 and distance 0, and they differ only in the index, which for an empty lane is whatever its index register holds.
 
 The later merges (``u_final`` and the running-three merge of ``fpi_search_merge``) select by key alone. For sorted inputs exactly one select of each place is true, because each select stands for one split of the place between the two lists. The changed entry therefore travels only as an empty candidate, with the valid bits and distances of the design. ``fpi_search_weight`` clears the index of every empty candidate ahead of the output buffer (``result_index[k]`` is masked with ``has_first``, ``has_second`` and ``has_third``), so ``nbr_index0`` to ``nbr_index2`` are equal under both designs, and nothing else reads the index. At the ports of ``fpi_top`` an empty candidate has weight 0 and causes no gather in either design.
 
-Top Booth digit of the weight (19)
+Top Booth digit of the weight (20)
 ----------------------------------
 
 The check names the net after its alias ``g_digit[3].bits[2]``, which is weight bit 7. The mutated netlist holds it at 0 only where it enters ``plus_two_next`` of the top digit ``g_digit[4]``, whose bits are ``{0, weight[8], weight[7]}``. The term ``weight[8] && weight[7]`` becomes 0, and it is 1 in the design only for weights from 384 to 511.

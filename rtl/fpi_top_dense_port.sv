@@ -29,7 +29,7 @@ module fpi_top_dense_port (
 
   fpi_top_skid #(
     .WIDTH (33),
-    .GATED (1'b0)
+    .EAGER (1'b1)
   ) u_buffer (
     .clk         (clk),
     .reset_n     (reset_n),

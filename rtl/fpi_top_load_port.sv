@@ -35,7 +35,7 @@ module fpi_top_load_port (
 
   fpi_top_skid #(
     .WIDTH (130),
-    .GATED (1'b0)
+    .EAGER (1'b1)
   ) u_buffer (
     .clk         (clk),
     .reset_n     (reset_n),

@@ -32,7 +32,8 @@ module fpi_top_result_port (
 
   fpi_top_skid #(
     .WIDTH (138),
-    .GATED (1'b0)
+    .EAGER (1'b1),
+    .HEAD_GATED (1'b0)
   ) u_buffer (
     .clk         (clk),
     .reset_n     (reset_n),

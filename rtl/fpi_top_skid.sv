@@ -1,10 +1,14 @@
 module fpi_top_skid #(
   parameter int WIDTH = 8,
-  // GATED = 0 holds the entries with enable muxes instead of clock gates. The
-  // stream port stages use it: a clock gate is clocked ahead of its registers, so
-  // an enable that comes from a port had about 100 ps of its budget left at the
-  // gate, where a register at the mean clock arrival leaves the whole budget.
-  parameter bit GATED = 1'b1
+  // EAGER loads an entry whenever it is free rather than only on a push, so its
+  // enable never depends on the push. The stream port stages use it, because
+  // their push comes from a port.
+  parameter bit EAGER = 1'b0,
+  // An entry that is not gated is held by an enable mux. A clock gate is clocked
+  // ahead of its registers, so an enable that comes from a port, such as the
+  // result stage's pop, has only about 100 ps of its budget left at the gate.
+  parameter bit HEAD_GATED = 1'b1,
+  parameter bit SPARE_GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -22,8 +26,6 @@ module fpi_top_skid #(
   logic take_spare;
   logic take_input;
   logic fill_spare;
-  logic head_clk;
-  logic spare_clk;
   logic [WIDTH-1:0] spare_data;
 
   // a push never meets a full spare entry, the caller's ready sees to that
@@ -62,13 +64,26 @@ module fpi_top_skid #(
   end
 
   // data entries
-  // The data select is the spare's valid register, not the pop. The entry is
-  // written only when the two agree, and the pop, which can come from a port, then
-  // drives one enable instead of a select for every bit.
-  if (GATED) begin : g_gated
+  // The data select is the spare's valid register, not the pop. The head is
+  // written only when the two agree, and the pop then drives one enable instead
+  // of a select for every bit.
+  logic head_load;
+  logic spare_load;
+
+  if (EAGER) begin : g_eager
+    assign head_load = take_spare || (!spare_valid && (!head_valid || pop));
+    assign spare_load = !spare_valid;
+  end else begin : g_on_push
+    assign head_load = take_spare || take_input;
+    assign spare_load = fill_spare;
+  end
+
+  if (HEAD_GATED) begin : g_head_gated
+    logic head_clk;
+
     fpi_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (take_spare || take_input),
+      .enable      (head_load),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
@@ -76,10 +91,19 @@ module fpi_top_skid #(
     always_ff @(posedge head_clk) begin
       head_data <= spare_valid ? spare_data : push_data;
     end
+  end else begin : g_head_enabled
+    always_ff @(posedge clk) begin
+      if (head_load)
+        head_data <= spare_valid ? spare_data : push_data;
+    end
+  end
+
+  if (SPARE_GATED) begin : g_spare_gated
+    logic spare_clk;
 
     fpi_clock_gate u_spare_gate (
       .clk         (clk),
-      .enable      (fill_spare),
+      .enable      (spare_load),
       .test_enable (scan_en),
       .gated_clk   (spare_clk)
     );
@@ -87,18 +111,9 @@ module fpi_top_skid #(
     always_ff @(posedge spare_clk) begin
       spare_data <= push_data;
     end
-  end else begin : g_enabled
-    // scan_en needs no term here: in shift the scan mux takes the flop's input
-    assign head_clk = clk;
-    assign spare_clk = clk;
-
+  end else begin : g_spare_enabled
     always_ff @(posedge clk) begin
-      if (take_spare || take_input)
-        head_data <= spare_valid ? spare_data : push_data;
-    end
-
-    always_ff @(posedge clk) begin
-      if (fill_spare)
+      if (spare_load)
         spare_data <= push_data;
     end
   end

@@ -22,6 +22,25 @@ if {$held_region ne "NULL"} {
 }
 set trunk_step 50.0
 
+# legalization with a longer reach
+# The hold buffers on the stream port stages' nets fill the rows at the west
+# channel's mouth, and the nearest free rows beyond them can lie more than the
+# legalizer's default reach of 27 um away (DPL-0036 on 19 hold buffers). A
+# legalization that leaves cells without a site is run again with a reach of
+# 108 um.
+rename detailed_placement detailed_placement_within_reach
+proc detailed_placement {args} {
+  if {![catch {detailed_placement_within_reach {*}$args} message]} {
+    return
+  }
+  if {[llength $args] > 0 || ![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "legalization: cells without a site, legalized again with a reach of 2000 sites and 400 rows"
+  detailed_placement_within_reach -max_displacement {2000 400}
+}
+
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
