@@ -24,57 +24,22 @@
     "sync": true
   },
   "bench": {
-    "top": "fpi_tb",
+    "top": "fpi_slice_tb",
     "files": [
-      "build/eco/rtl/fpi_clock_divider.sv",
-      "build/eco/rtl/fpi_clock_mux.sv",
-      "build/eco/rtl/fpi_ram_256x34.sv",
-      "build/eco/rtl/fpi_ram_64x21.sv",
-      "build/eco/rtl/fpi_reset_sync.sv",
-      "build/eco/rtl/fpi_sync_bit.sv",
-      "build/eco/rtl/fpi_search_top3.sv",
-      "build/eco/rtl/fpi_search_best.sv",
-      "build/eco/rtl/fpi_search_delay.sv",
-      "build/eco/rtl/fpi_search_divide_step.sv",
-      "build/eco/rtl/fpi_search_lane.sv",
-      "build/eco/rtl/fpi_search_loader.sv",
-      "build/eco/rtl/fpi_search_merge.sv",
-      "build/eco/rtl/fpi_search_neighbourhood.sv",
-      "build/eco/rtl/fpi_search_output.sv",
-      "build/eco/rtl/fpi_search_product.sv",
-      "build/eco/rtl/fpi_search_scan.sv",
-      "build/eco/rtl/fpi_search_weight.sv",
-      "build/eco/rtl/fpi_search.sv",
-      "build/eco/rtl/fpi_top_accumulate.sv",
-      "build/eco/rtl/fpi_top_clocking.sv",
-      "build/eco/rtl/fpi_top_skid.sv",
-      "build/eco/rtl/fpi_top_dense.sv",
-      "build/eco/rtl/fpi_top_gather.sv",
-      "build/eco/rtl/fpi_top_load.sv",
-      "build/eco/rtl/fpi_top_registers.sv",
-      "build/eco/rtl/fpi_top.sv",
-      "build/eco/tb/fpi_tb_model.sv",
-      "build/eco/tb/fpi_tb.sv"
+      "eco/fpi_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_slice0",
+    "data": [],
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
+      "+test=gather_wins",
+      "+test=queue",
+      "+test=age",
+      "+test=both",
       "+test=random +seed=1",
-      "+test=limits",
-      "+test=malformed",
-      "+test=backpressure",
-      "+test=overlap",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=axil_reset",
-      "+test=joint_reset",
-      "+test=reset_sweep",
-      "+test=vectors +cases=small,limits,weights,errors"
+      "+test=random +seed=2",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

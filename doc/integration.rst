@@ -80,7 +80,7 @@ Revisions
 
 Two revisions are delivered side by side. In the base revision a feature write always wins its slice's bank over a gather. In the ECO revision a gather wins unless the slice's write queue holds six or more of its eight entries or its oldest write has waited 32 cycles (section Bank arbitration in the ECO revision of the interface document). They share the outline, pins, power grid and clock tree, so the chip can take either without changing its floorplan or its power grid. They differ only inside the slices, by at most 300 cells added or moved in each, and therefore in every view that contains a slice. The top's own layout is the same in both. Each revision has its own sign-off at every level (``signoff/fpi_slice_eco.toml`` and ``signoff/fpi_top_eco.toml`` for the ECO revision).
 
-The ECO revision is chosen by taking the views from ``build/views/eco`` in place of ``build/views/base``. It changes only the order in which a slice serves writes and gathers, so the results and their order at the ports are the same, and only the cycle counts of mixed traffic differ. On the testbench's workload both revisions take the same number of cycles, and a tile whose features load while dense points of the previous tile are gathered finishes 16 cycles sooner in the ECO revision (``bench_load_gather_cycles``, 8,568 against 8,552 in the sign-off runs of the slice).
+The ECO revision is chosen by taking the views from ``build/views/eco`` in place of ``build/views/base``. It changes only the order in which a slice serves writes and gathers, so the results and their order at the ports are the same, and only the cycle counts of mixed traffic differ. On the testbench's workload both revisions take the same number of cycles, and a tile whose features load while dense points of the previous tile are gathered finishes 16 cycles sooner in the ECO revision (``bench_load_gather_cycles``, 8,568 against 8,552 in the sign-off runs of the top).
 
 Test mode and scan
 ------------------

@@ -45,36 +45,36 @@ The mutants check shows each of these checks failing on its mutant. It names the
 Slice mutants of the ECO revision
 ---------------------------------
 
-The mutants check of ``fpi_slice_eco`` places its mutants in ``u_slice0`` and runs on each of them the top-level testbench of the ECO revision and, as an extra bench, the slice testbench of the ECO revision (``eco/fpi_slice_tb.sv``). The top-level testbench alone catches 22 of the 30 mutants drawn over all modules (73.3%) and 16 of the 20 drawn in control logic (80.0%). At a release only the design's own bench counts and both bars are 85%, so the check does not meet them. The slice testbench catches every mutant of the draw except mutant 21.
+The ECO slice has a testbench of its own, the slice testbench of the ECO revision (``eco/fpi_slice_tb.sv``), and the mutants check of ``fpi_slice_eco`` runs it on each mutant. It catches all 30 mutants drawn over all modules and all 20 drawn in control logic, and two further mutants of the draw were proved equivalent and replaced. The top-level testbench of the ECO revision is the testbench of ``fpi_top_eco``, which tests the four slices as they stand. While it was the ECO slice's bench, with the mutants placed in ``u_slice0``, it caught 22 of the same 30 (73.3%) and 16 of the 20 (80.0%). The mutants that it missed are listed here with the slice testbench's runs that fail on each. The runs not named pass on them.
 
-========  ================================================  ==============================================
-Mutant    Change                                            Needs
-========  ================================================  ==============================================
-3         ``fpi_slice_bank_enable.sv:20``, ``head_forced``  a forced head meeting a gather on its macro
-          stuck at 0 in ``gather_lost``
-17        ``fpi_slice_bank_enable.sv:18``, ``head_forced``  a forced head meeting a gather on its macro
-          stuck at 0 in ``write_lost``
-102       ``fpi_slice_write_queue.sv:127``, the occupancy   an occupancy of 6
+========  ================================================  ==============================================  ============================
+Mutant    Change                                            Needs                                           Failing runs
+========  ================================================  ==============================================  ============================
+3         ``fpi_slice_bank_enable.sv:20``, ``head_forced``  a forced head meeting a gather on its macro     age, both, queue, random,
+          stuck at 0 in ``gather_lost``                                                                     reset
+17        ``fpi_slice_bank_enable.sv:18``, ``head_forced``  a forced head meeting a gather on its macro     age, both, queue, random,
+          stuck at 0 in ``write_lost``                                                                      reset
+102       ``fpi_slice_write_queue.sv:127``, the occupancy   an occupancy of 6                               queue, random, reset
           term of ``head_forced`` stuck at 0
-101       ``fpi_slice_gather_hold.sv:26``, ``!issue``       a gather that loses its macro
-          stuck at 0 in ``push``
-26        ``fpi_slice.sv:207``, ``bank_write[0]`` stuck at  a held gather for macro 0
+101       ``fpi_slice_gather_hold.sv:26``, ``!issue``       a gather that loses its macro                   age, both, queue, random,
+          stuck at 0 in ``push``                                                                            reset
+26        ``fpi_slice.sv:207``, ``bank_write[0]`` stuck at  a held gather for macro 0                       age, queue, random, reset
           1 in the held address term of macro 0
-91        ``fpi_slice_gather_hold.sv:49``, ``from_next``    two held gathers
-          of entry 0 stuck at 0
-2, 15     ``fpi_slice_gather_hold.sv:45`` and ``:49``,      three held gathers
+91        ``fpi_slice_gather_hold.sv:49``, ``from_next``    two held gathers                                age, both, queue, random,
+          of entry 0 stuck at 0                                                                             reset
+2, 15     ``fpi_slice_gather_hold.sv:45`` and ``:49``,      three held gathers                              both, queue, random, reset
           loading of entry 2 from an arrival
-6, 100    ``fpi_clock_gate.sv:8`` and                       three held gathers
+6, 100    ``fpi_clock_gate.sv:8`` and                       three held gathers                              queue, random, reset
           ``fpi_slice_gather_hold.sv:49``, clock of entry
           2 enabled on idle edges
-30        ``fpi_slice_gather_hold.sv:54``, bit 17 of        four held gathers
+30        ``fpi_slice_gather_hold.sv:54``, bit 17 of        four held gathers                               queue, random, reset
           entry 3 inverted
-21        ``fpi_slice.sv:104``, ``write_ready_seen`` stuck  a write offered while ``wr_ready`` is 0
+21        ``fpi_slice.sv:104``, ``write_ready_seen`` stuck  a write offered while ``wr_ready`` is 0         reset
           at 1 in ``write_accepted``
-========  ================================================  ==============================================
+========  ================================================  ==============================================  ============================
 
-Mutants 91, 100, 101 and 102 are drawn in control logic, the others over all modules.
+Mutants 91, 100, 101 and 102 are drawn in control logic, the others over all modules. A run is named without its ``test=``, and random stands for both seeds. The failing runs were found by repeating each run on each mutant with the command that the check leaves in ``mutants/runs/NUMBER.log.cmd``.
 
-No slice head is forced through the top. The gathers that the top offers slice ``s`` carry group ``rotation + s``, and the rotation advances on every edge. While ``req_ready`` stays high a slice therefore sees a different group on consecutive edges, and a head write that loses an arbitration wins on the next edge. Its age never passes 1. The four writes of a point reach their slice on consecutive edges and leave it within a few edges, well before the next point's writes arrive at least 12 edges later, so the occupancy never exceeds 4. Without a forced head no gather loses its macro. The gather hold stays empty and ``req_ready`` never falls, which keeps the rotation intact. Every mutant above except 21 changes the slice only with a forced head or a held gather.
+No slice head is forced through the top. The gathers that the top offers slice ``s`` carry group ``rotation + s``, and the rotation advances on every edge. While ``req_ready`` stays high a slice therefore sees a different group on consecutive edges, and a head write that loses an arbitration wins on the next edge. Its age never passes 1. The four writes of a point reach their slice on consecutive edges and leave it within a few edges, well before the next point's writes arrive at least 12 edges later, so the occupancy never exceeds 4. Without a forced head no gather loses its macro. The gather hold stays empty and ``req_ready`` never falls, which keeps the rotation intact. Every mutant above except 21 changes the slice only with a forced head or a held gather, which the slice testbench's arbitration runs set up.
 
-In the ECO revision ``wr_ready`` is 0 only while the slice is in reset and in the first cycle after it. The occupancy never exceeds 6 at an arbitration and a forced head always leaves the queue, so the claimed entries never reach 8. The slices leave reset two edges after the top's core, and the top offers no write before it has taken a coordinate section, so mutant 21 cannot show through the top. At the slice's own ports it shows for a write offered in the first cycle after reset, which the slice testbench does not apply.
+In the ECO revision ``wr_ready`` is 0 only while the slice is in reset and in the first cycle after it. The occupancy never exceeds 6 at an arbitration and a forced head always leaves the queue, so the claimed entries never reach 8. The slices leave reset two edges after the top's core, and the top offers no write before it has taken a coordinate section, so mutant 21 cannot show through the top. Under the mutant the slice takes every write offered on the edge before as accepted, ready or not. The run ``test=reset`` resets the slice six times in mid-traffic, with writes queued and gathers held. In the first round the offers go on through the reset. In the others a write and a gather are offered from the second edge before the release edge (the first edge at which ``rst_n`` is 1), from the release edge, or from the edge after it. The interface defines a transfer as an edge at which ``valid`` and ``ready`` are both 1, so the testbench's model takes each write on the first edge at which ``wr_ready`` is 1 and expects one ``wr_done`` pulse for it. The mutant also pushes the write that ``wr_ready`` refused, with the stale contents of the input register, and the run fails on a ``wr_done`` pulse that its model does not expect.

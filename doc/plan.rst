@@ -363,17 +363,21 @@ The change is about 80 gates and the 5-bit counter on the bank-enable paths besi
 
 The rule is stated exactly in the interface document (*Bank arbitration in the ECO revision*), and ``model/fpi_slice_model.py`` models it cycle by cycle at the slice's ports for both revisions. The reference model of the unit needs no change, because the two revisions return the same results at the top. The gather scheduler model has no feature writes, so it gives no figure for a tile whose features load while its dense points are gathered.
 
-Through the top neither condition of the rule is met, so the top's testbench cannot reach them. The ECO's testbench is therefore in two parts, both written from the interface document. A testbench of the slice alone (``eco/fpi_slice_tb.sv``) drives ``wr_`` and ``req_`` and checks ``wr_done``, ``ret_valid`` and ``ret_data`` on every cycle against its own cycle model of the rule, with ``+revision=base`` or ``+revision=eco``. It sees the arbitration through the slice's ports alone, because every decision of the rule shows in the cycle of a ``wr_done`` pulse or of a return, and it uses no hierarchical reference. The top's testbench takes the patch ``eco/tb.patch``, which allows a tile to end 160 cycles later and requires every load phase of the slice contention run to leave the results' timing unchanged. ``make eco-tb`` writes the patched testbench of the top to ``build/eco/tb``. ``make eco-bench`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy of the sources, runs both testbenches on the ECO revision and the slice testbench on the base revision, and requires every ECO run of the slice testbench to fail on the base RTL.
+Through the top neither condition of the rule is met, so the top's testbench cannot reach them. The ECO slice therefore has a testbench of its own (``eco/fpi_slice_tb.sv``), written from the interface document, and it is the bench of the ECO slice's sign-off. It drives ``wr_`` and ``req_`` and checks ``wr_done``, ``ret_valid`` and ``ret_data`` on every cycle against its own cycle model of the rule, with ``+revision=base`` or ``+revision=eco``. It sees the arbitration through the slice's ports alone, because every decision of the rule shows in the cycle of a ``wr_done`` pulse or of a return, and it uses no hierarchical reference. The top's testbench is the bench of the ECO top's sign-off and tests the slices as they stand. It takes the patch ``eco/tb.patch``, which allows a tile to end 160 cycles later and requires every load phase of the slice contention run to leave the results' timing unchanged. ``make eco-tb`` writes the patched testbench of the top to ``build/eco/tb``. ``make eco-bench`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy of the sources, runs both testbenches on the ECO revision and the slice testbench on the base revision, and requires every arbitration run of the slice testbench (all but ``test=workload`` and ``test=reset``) to fail on the base RTL.
 
 ==========================  ====================================================================================
 Slice testbench run         Cases
 ==========================  ====================================================================================
+``test=workload``           a slice's traffic in the top's workload: 1,024 feature writes, four on consecutive edges every 16 edges, then gathers of 1,024 dense points at 5 cycles a point, each neighbour in the slice with a probability of 1 in 4 and its groups in the top's rotation
 ``test=gather_wins``        a gather against a waiting write, a gather of the address of a waiting write, a write for another macro behind a losing head
 ``test=queue``              six writes against a gather on every edge (occupancy 5 and 6), then a write on every edge with the queue held at six
 ``test=age``                one write against a gather on every edge (age 30 and 31), a head that leaves an empty queue, a second head
 ``test=both``               occupancy 6 on the edge on which the age reaches 31
 ``test=random``             seeds 1 and 2, random writes and gathers over eight addresses, with phases that fill the queue and phases that age the head
+``test=reset``              six resets of 16 cycles in mid-traffic with writes queued and gathers held, outputs low from the sixth edge of each, and a write and a gather offered while the readies are still low after the release, each taken once on the first edge with its ready at 1
 ==========================  ====================================================================================
+
+The ECO slice's power comes from ``test=workload``, the activity that a slice sees in the top's workload run, with the features loaded before the dense points as there.
 
 The top's run ``test=overlap`` starts with a tile of 1,024 coarse points and 1,024 dense points, whose dense points are sent with the coordinate section while the features load at full rate, and prints ``FIGURE load_gather_cycles``, counted as ``dense_cycles`` is. The feature section ends 4,086 cycles after the first dense point in both revisions. The base revision gives 8,567 cycles and the ECO revision 8,551, on the RTL before the stream port stages, which gives 8,568 in the base revision. The workload's ``dense_cycles`` was 4,510 in both revisions then, because its features are loaded before the dense points, and is 4,529 in the base revision with the port stages. The ECO revision has not been run with them.
 

@@ -6,6 +6,8 @@ module fpi_slice_tb;
   localparam int GATHER_DELAY = 1;
   localparam int RETURN_DELAY = 2;
   localparam int WAIT_BOUND = 162;
+  localparam int RESET_LENGTH = 16;
+  localparam int RESET_CLEAR_EDGES = 6;
 
   logic clk;
   logic rst_n;
@@ -143,6 +145,15 @@ module fpi_slice_tb;
   int most_occupancy;
   int most_age;
 
+  // resets in mid-traffic
+  int reset_edges;
+  int release_edge;
+  int resets_applied;
+  int unready_writes;
+  int unready_requests;
+  int most_queued_at_reset;
+  int most_held_at_reset;
+
   function automatic void fail(input string message);
     errors++;
     $display("BENCH FAIL %0t ns cycle %0d: %s", $realtime, cycle, message);
@@ -209,9 +220,18 @@ module fpi_slice_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (checking) begin
+    if (checking && rst_n === 1'b0) begin
+      reset_edges++;
+      check_reset();
+      clear_reference();
+    end else if (checking) begin
+      if (reset_edges > 0) begin
+        release_edge = cycle;
+        reset_edges = 0;
+      end
       check_outputs();
       check_wait();
+      check_release();
       step_reference();
     end
     step_drivers();
@@ -251,6 +271,50 @@ module fpi_slice_tb;
     end
     if (done_pending.size() > 0 && cycle - 1 - done_pending[0] > WAIT_BOUND)
       fail($sformatf("a write accepted at edge %0d was not performed within %0d edges", done_pending[0], WAIT_BOUND));
+  endfunction
+
+  // outputs held low in reset, as every core register is cleared within 6 cycles
+  function automatic void check_reset();
+    if (reset_edges < RESET_CLEAR_EDGES)
+      return;
+    if (wr_ready !== 1'b0 || req_ready !== 1'b0)
+      fail($sformatf("wr_ready %b and req_ready %b at reset edge %0d", wr_ready, req_ready, reset_edges));
+    if (wr_done !== 1'b0 || ret_valid !== 1'b0)
+      fail($sformatf("wr_done %b and ret_valid %b at reset edge %0d", wr_done, ret_valid, reset_edges));
+  endfunction
+
+  // Everything in flight is lost in reset. A write that was accepted and not yet
+  // seen on wr_done may still reach its macro, so its word is no longer known.
+  function automatic void clear_reference();
+    if (reset_edges == 1) begin
+      if (writes.size() > most_queued_at_reset)
+        most_queued_at_reset = writes.size();
+      if (gathers.size() > most_held_at_reset)
+        most_held_at_reset = gathers.size();
+    end
+    foreach (writes[k])
+      known[writes[k].group][writes[k].address] = 0;
+    if (wr_valid === 1'b1 && wr_ready === 1'b1)
+      known[wr_group][wr_addr] = 0;
+    writes.delete();
+    gathers.delete();
+    returns.delete();
+    done_pending.delete();
+    age = 0;
+    expect_done = 0;
+    expect_ret = 0;
+  endfunction
+
+  // offers refused just after a release, which the reference must not take
+  function automatic void check_release();
+    if (resets_applied == 0)
+      return;
+    if (cycle - release_edge <= 2) begin
+      if (wr_valid === 1'b1 && wr_ready === 1'b0)
+        unready_writes++;
+      if (req_valid === 1'b1 && req_ready === 1'b0)
+        unready_requests++;
+    end
   endfunction
 
   function automatic int occupancy(input int edge_number);
@@ -634,6 +698,90 @@ module fpi_slice_tb;
     end
   endtask
 
+  // The traffic of one slice in the top's workload. The features of 256 points arrive
+  // as four group writes on consecutive edges every 16 edges. Then 1,024 dense points
+  // follow at 5 edges a point, and each of a point's three neighbours lies in this
+  // slice with a probability of 1 in 4 and is gathered as four requests whose groups
+  // follow the top's rotation.
+  task automatic run_workload();
+    int at;
+    int start;
+    int address;
+    int weight;
+    clear_counts();
+
+    at = cycle + 2;
+    for (int point = 0; point < 256; point++) begin
+      for (int k = 0; k < 4; k++)
+        add_write(at + 16 * point + k, point, (point + k) % 4, random_beat());
+    end
+    wait_quiet();
+
+    start = cycle + 2;
+    at = start;
+    for (int point = 0; point < 1024; point++) begin
+      if (at < start + 5 * point)
+        at = start + 5 * point;
+      for (int neighbour = 0; neighbour < 3; neighbour++) begin
+        if (random_below(4) == 0) begin
+          address = random_below(256);
+          weight = random_below(257);
+          for (int k = 0; k < 4; k++) begin
+            add_request(at, address, at % 4, weight);
+            at++;
+          end
+        end
+      end
+    end
+    wait_quiet();
+    $display("workload: %0d edges of dense points, %0d gathers, %0d collisions", cycle - start, gathers_accepted, gather_won + write_won);
+    require(gather_won + write_won == 0, "gathers that never meet a write");
+  endtask
+
+  // A core reset cuts traffic that keeps the queue full and gathers held. In round 0
+  // the offers go on through the reset. Later rounds offer a write and a gather from
+  // two edges before the release, from the release edge and from the edge after it,
+  // and read the written word back once it is done.
+  task automatic run_reset();
+    int base_edge;
+    int release_at;
+    int address;
+    int offsets [3] = '{-2, 0, 1};
+    clear_counts();
+
+    for (int round = 0; round < 6; round++) begin
+      base_edge = cycle + 2;
+      for (int k = 0; k < 60; k++) begin
+        if (random_below(100) < 60)
+          add_write(base_edge + k, 200 + random_below(8), round % 4, random_beat());
+      end
+      hammer(base_edge, 120, round % 4);
+      wait_cycles(20 + random_below(60));
+
+      // reset in mid-traffic
+      rst_n_drive = 0;
+      resets_applied++;
+      release_at = cycle + RESET_LENGTH + 1;
+      if (round > 0) begin
+        write_items.delete();
+        request_items.delete();
+        address = 100 + round;
+        add_write(release_at + offsets[(round - 1) % 3], address, (round + 1) % 4, random_beat());
+        add_request(release_at + offsets[(round - 1) % 3], 200 + round, (round + 2) % 4, random_below(257));
+        add_request(release_at + 60, address, (round + 1) % 4, random_below(257));
+      end
+      wait_cycles(RESET_LENGTH);
+      rst_n_drive = 1;
+      wait_quiet();
+    end
+
+    $display("resets: %0d applied, at most %0d writes queued and %0d gathers pending at an assertion",
+             resets_applied, most_queued_at_reset, most_held_at_reset);
+    $display("offers refused after a release: %0d writes, %0d gathers", unready_writes, unready_requests);
+    require(most_queued_at_reset >= (eco ? 3 : 1) && most_held_at_reset >= 1, "a reset with writes queued and a gather pending");
+    require(unready_writes >= 2 && unready_requests >= 2, "writes and gathers offered while the readies are low after a release");
+  endtask
+
   // random traffic, mostly on the macro of the last write, over few addresses
   task automatic run_random();
     int group;
@@ -727,6 +875,13 @@ module fpi_slice_tb;
     expect_number = 0;
     done_count = 0;
     longest_wait = 0;
+    reset_edges = 0;
+    release_edge = 0;
+    resets_applied = 0;
+    unready_writes = 0;
+    unready_requests = 0;
+    most_queued_at_reset = 0;
+    most_held_at_reset = 0;
     for (int group = 0; group < 4; group++) begin
       for (int address = 0; address < 256; address++)
         known[group][address] = 0;
@@ -761,6 +916,8 @@ module fpi_slice_tb;
       "age": run_age();
       "both": run_both();
       "random": run_random();
+      "reset": run_reset();
+      "workload": run_workload();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -5,8 +5,12 @@ ECO_BENCH_MODELS := $(wildcard tb/models/*.v)
 ECO_PERIOD := +period_ns=0.937
 ECO_RTL_PATCH ?= eco/rtl.patch
 
-SLICE_BENCH_RUNS := "+test=gather_wins" "+test=queue" "+test=age" "+test=both" "+test=random +seed=1" "+test=random +seed=2"
-TOP_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join('\"%s\"' % run for run in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join('\"%s\"' % run for run in json.load(open('$(1)'))['bench']['plusargs']))")
+SLICE_BENCH_RUNS = $(call BENCH_RUNS,designs/fpi_slice_eco.json)
+TOP_BENCH_RUNS = $(call BENCH_RUNS,design.json)
+
+# the runs whose outcome depends on the arbitration rule
+ARBITRATION_RUNS := "+test=gather_wins" "+test=queue" "+test=age" "+test=both" "+test=random +seed=1" "+test=random +seed=2"
 
 # $(1) binary, $(2) runs, $(3) plusargs added to each, $(4) log folder
 # A run passes when it prints BENCH PASS and no BENCH FAIL.
@@ -54,10 +58,10 @@ bench-eco-slice-base:
 	  rtl/*.sv $(ECO_BENCH_MODELS) eco/fpi_slice_tb.sv > $(ECO_BENCH)/slice_base.log 2>&1
 	$(call bench_runs,$(ECO_BENCH)/slice_base/slice_tb,$(SLICE_BENCH_RUNS),+revision=base,$(ECO_BENCH)/logs/slice_base)
 
-# the ECO's runs on the base RTL must all fail, since the base never lets a gather win
+# the ECO's arbitration runs on the base RTL must all fail, since the base never lets a gather win
 bench-eco-slice-fault: bench-eco-slice-base
 	@mkdir -p $(ECO_BENCH)/logs/slice_fault; caught=0; total=0; \
-	for run in $(SLICE_BENCH_RUNS); do \
+	for run in $(ARBITRATION_RUNS); do \
 	  total=$$((total + 1)); \
 	  log=$(ECO_BENCH)/logs/slice_fault/$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
 	  $(ECO_BENCH)/slice_base/slice_tb $$run +revision=eco $(ECO_PERIOD) > $$log 2>&1; \

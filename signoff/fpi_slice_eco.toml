@@ -38,21 +38,6 @@ load_ff = 10
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# memories of the other partition, which the top's testbench also simulates
-[[macro]]
-name = "fakeram7_64x21"
-model = ["tb/models/fakeram7_64x21.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.v"]
-
-# the arbitration rule of the ECO revision, on the slice's own ports
-[[extra_bench]]
-top = "fpi_slice_tb"
-files = ["eco/fpi_slice_tb.sv"]
-plusargs = ["+test=gather_wins", "+test=queue", "+test=age", "+test=both", "+test=random +seed=1", "+test=random +seed=2"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
