@@ -19,9 +19,8 @@ eco-synth-fpi_slice: eco-rtl
 	$(call run_stage,eco/fpi_slice,synth,$(ECO_BUILD)/fpi_slice/1_synth.v,$(ECO_RTL_fpi_slice) flow/synth.tcl $(ECO_SETUP),RTL="$(ECO_RTL_fpi_slice)" $(YOSYS) -c flow/synth.tcl)
 
 # The patched block takes the place of the routed one, and the flow's own
-# post-route repair and final stage run on it, with one round of repair. The
-# patched testbench is made too, since the ECO's sign-off runs it.
-eco-final-fpi_slice: eco-synth-fpi_slice eco-tb abstract-fpi_slice
+# post-route repair and final stage run on it, with one round of repair.
+eco-final-fpi_slice: eco-synth-fpi_slice abstract-fpi_slice
 	$(call run_stage,eco/fpi_slice,route,$(ECO_BUILD)/fpi_slice/5_route.odb,$(call STAMP,eco/fpi_slice,synth) $(call STAMP,fpi_slice,final) $(call STAMP,fpi_slice,abstract) flow/eco_functional.tcl flow/eco_cones.tcl flow/clock_leaves.tcl flow/checks.tcl flow/report.tcl $(call SDC,fpi_slice) $(ECO_SETUP),$(OPENROAD) flow/eco_functional.tcl)
 	$(call run_stage,eco/fpi_slice,eco,$(ECO_BUILD)/fpi_slice/5_2_eco.odb,$(call STAMP,eco/fpi_slice,route) flow/eco.tcl flow/eco/fpi_slice/eco.tcl flow/checks.tcl flow/report.tcl $(call SDC,fpi_slice) $(ECO_SETUP),ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco/fpi_slice,final,$(ECO_BUILD)/fpi_slice/6_final.gds,$(call STAMP,eco/fpi_slice,eco) flow/final.tcl flow/gds.py flow/checks.tcl $(ECO_SETUP),$(OPENROAD) flow/final.tcl)

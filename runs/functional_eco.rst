@@ -125,7 +125,38 @@ The top's ECO revision keeps the wires that the top routed against the base slic
 
 The check failed the previous ECO abstract (each of the 12 layers at 86.729 against 86.684 um), and ``make check-bad-inputs-envelope`` plants the same 45 nm on a copy of the base abstract and passes only when the check fails. ``make signoff-fpi_slice_eco SIGNOFF_FLAGS=--record`` on the rebuilt ECO slice (partitions of commit dd1d412, flow of commit c696843) ended SIGNOFF PASS with 29 checks passed, setup +32.5 ps, hold +9.7 ps, ``eco_cells`` 272 (264 added, 8 moved as ``frozen`` counts them), clock skew 41.5 ps and IR drop 0.314%, the figures of the slice of commit d77646e within 0.1 ps.
 
+The slice testbench as the slice's own bench
+--------------------------------------------
+
+The ECO slice's configuration named the top's testbench of the ECO revision as its bench, through ``dut.u_slice0``, and the slice testbench as an ``[[extra_bench]]``. At a release only the design's own bench counts, so ``mutants`` failed there with 22 of 30 (*Release runs*). The slice testbench is now the bench of ``designs/fpi_slice_eco.json``, with eight runs, and the configuration lists no extra bench. The top's testbench of the ECO revision stays the bench of ``fpi_top_eco``. signoff does accept a bench of ``fpi_top`` as an extra bench of the slice. A coverage trial ran the top's ``test=workload`` and ``test=overlap`` that way beside the slice testbench. Such a bench would count for nothing at a release and would repeat on every mutant runs that the ECO top's sign-off already makes, so it was left out.
+
+The slice testbench caught every mutant of the draw but 21 (``write_ready_seen`` stuck at 1), which needs a write offered while ``wr_ready`` is 0. The new run ``test=reset`` resets the slice in mid-traffic and offers writes and gathers while the readies are still low after the release, and the run ``test=workload`` gives the slice the traffic of the top's workload for ``power``. ``signoff run signoff/fpi_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4``::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  coverage     3 of 3 items passed, 24 s
+   PASS  bench        11 of 11 items passed, 24 s
+   PASS  mutants      2 of 2 items passed, 40 s
+
+The mutants check read ``30 of 30 caught (2 others proved equivalent)`` over all modules and ``20 of 20 caught`` in control logic, and coverage 100 of 100 lines and 34 of 34 branches. The whole run on the ECO slice of ``build/`` then failed only ``record``, because ``runs/signoff.csv`` held two figures that only the top's testbench prints::
+
+   FAIL  record       14 of 15 items passed, 0 s
+           fail measured: 2 recorded figures were not measured: bench_dense_cycles, bench_load_gather_cycles
+   SIGNOFF FAIL fpi_slice_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+A run with ``--record`` wrote the ECO slice's rows again and ended ``SIGNOFF PASS fpi_slice_eco: 28 passed``. Both figures are still recorded for ``fpi_top_eco``, whose bench prints them.
+
+==============================  ==============================  ==============================
+Figure                          Top's testbench                 Slice testbench
+==============================  ==============================  ==============================
+Mutants, all modules            22 of 30 (73.3%)                30 of 30
+Mutants, control logic          16 of 20 (80.0%)                20 of 20
+Power on the workload           25.696 mW                       25.699 mW
+``gatesim``                     pass, 12 runs                   pass, 8 runs
+==============================  ==============================  ==============================
+
+The macros' 22.3 mW make up most of the power, and the logic's share moved by less than 0.01 mW. The runs used the ECO slice's netlists and database of the build in ``build/`` (commit c696843), copied into a checkout that had no locked copies beside it, so ``lock`` was not applicable.
+
 Not checked
 -----------
 
-The slice's chains now hold 448, 448, 448 and 447 flops, and chain 1 no longer inverts, so a scan test of the top must take them from the ECO slice's netlist. At a release only the design's own bench counts towards ``mutants``, and the top's testbench alone catches 73.3% of the ECO slice's mutants (at least 85% at a release), because through the top neither condition of the rule is reached.
+The slice's chains now hold 448, 448, 448 and 447 flops, and chain 1 no longer inverts, so a scan test of the top must take them from the ECO slice's netlist. The top's testbench alone catches 73.3% of the ECO slice's mutants, because through the top neither condition of the rule is reached, and the slice testbench is therefore the ECO slice's own bench.

@@ -32,3 +32,14 @@ Configuration         Verdict
 
 ``levels`` and ``record`` now pass on the base top, which fails only its open items. The ECO top passes ``routing`` and ``record``, and its ``levels`` fails because the ECO slice's own release run fails (``build/signoff/fpi_slice_eco/report.json says FAIL``). Release 1.0 is not made.
 
+
+ECO slice with its own bench
+----------------------------
+
+The slice testbench of the ECO revision then became the ECO slice's own bench (*Functional ECO of the slice*, section The slice testbench as the slice's own bench). ``signoff run signoff/fpi_slice_eco.toml --release -j 4`` ran on the same ECO slice of commit c696843, copied into a checkout of its own, after a run with ``--record`` had renewed its rows in ``runs/signoff.csv``::
+
+   PASS  mutants      2 of 2 items passed, 354 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS fpi_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The mutants check caught 30 of 30 over all modules and 20 of 20 in control logic, and coverage reached 100% of lines and branches, both by the design's own bench. ``lock`` was not applicable, because that checkout had no locked copies beside it, and its three limits files were compared with the locked copies by hand and are the same. The ECO top's release run, whose ``levels`` reads this run, was not repeated.

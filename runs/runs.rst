@@ -46,6 +46,7 @@ slice ECO, on dd1d412      fpi_slice   sign-off       +32.5     0         +9.7  
 top, region 90 um          fpi_top     global route   not run   n/a       n/a      3,808     n/a      n/a         top_closure.rst
 top, region 64 um          fpi_top     clock tree     stopped   n/a       n/a      n/a       n/a      n/a         top_closure.rst
 top, flow of dd1d412       fpi_top     sign-off       -229.5    -12,690   -101.5   0         0        6,488.6     top_closure.rst
+slice ECO, own bench       fpi_slice   sign-off       +32.5     0         +9.7     0         0        1,818.8     functional_eco.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.

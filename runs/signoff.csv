@@ -27,8 +27,6 @@ fpi_slice,setup_slack_ns,0.012246
 fpi_slice,synth_cells,9552
 fpi_slice,timed_endpoints,8810
 fpi_slice,wire_length_um,125097
-fpi_slice_eco,bench_dense_cycles,4529
-fpi_slice_eco,bench_load_gather_cycles,8552
 fpi_slice_eco,cell_area_um2,1818.8
 fpi_slice_eco,core_area_um2,8902.31
 fpi_slice_eco,die_area_um2,9422.38
@@ -37,7 +35,7 @@ fpi_slice_eco,excepted_endpoints,0
 fpi_slice_eco,exceptions,4
 fpi_slice_eco,hold_slack_ns,0.009658
 fpi_slice_eco,period_ns,0.937
-fpi_slice_eco,power_mw,25.6962
+fpi_slice_eco,power_mw,25.6989
 fpi_slice_eco,setup_slack_ns,0.032522
 fpi_slice_eco,synth_cells,9558
 fpi_slice_eco,timed_endpoints,8830
