@@ -126,6 +126,3 @@ index d25f10a..a52a3ac 100644
 +  assign head_forced = (occupancy >= 4'd6) || (head_age == 5'd31);
 +
  endmodule
-diff --git a/build/eco/rtl/patched b/build/eco/rtl/patched
-new file mode 100644
-index 0000000..e69de29
