@@ -27,7 +27,7 @@ Clock
 
 ``clk`` enters on M6 at the west edge, 2 um above the southwest corner, where the chip's clock spine ends. It runs at 937 ps (1.067 GHz) in function and at 10 ns in scan shift. Inside, the clock runs along the south edge to a root buffer in the hub, which feeds the hub's registers, the clock divider and the five partitions.
 
-From the pin, the block's insertion delay is at most 595 ps to any ``clk`` sink and at most 714 ps to any ``axil_clk`` sink, with a skew of at most 100 ps. The build of commit dd1d412 does not meet them: ``clk`` reaches its sinks at 564.9 to 755.8 ps with 190.9 ps of skew and ``axil_clk`` at 707.2 ps (``make check-clock-tree``, SS with 5% derate), and the mean arrival at the top's own registers, from which the port budgets count, is 605.9 ps at SS. Because the port budgets are measured from the clock's arrival at the block's registers, the chip must clock the flops that talk to the block with the same insertion delay, so its tree is balanced against the block's figure rather than against the clock pin.
+From the pin, the block's insertion delay is at most 595 ps to any ``clk`` sink and at most 714 ps to any ``axil_clk`` sink, with a skew of at most 100 ps. The build of commit 4c17508 does not meet them: ``clk`` reaches its sinks at 580.0 to 783.9 ps with 203.8 ps of skew and ``axil_clk`` at 667.2 ps (``make check-clock-tree``, SS with 5% derate), and the mean arrival at the top's own registers, from which the port budgets count, is 602.0 ps at SS. Because the port budgets are measured from the clock's arrival at the block's registers, the chip must clock the flops that talk to the block with the same insertion delay, so its tree is balanced against the block's figure rather than against the clock pin.
 
 AXI4-Lite and ``axil_phase``
 ----------------------------
@@ -55,7 +55,7 @@ The block's static drop budget is 3% of the 0.70 V supply on each rail, shared a
 * M8 straps of each net no more than 36 um apart, with the outermost no more than 18 um from the south and north edges of the block, which for the 191.4 um height means six straps of each net (for example every 32 um from 16 um above the south edge),
 * a via array of at least 40 V7 cuts, or at most 0.2 ohm, at each crossing of an M8 strap with an M7 strap of its net, each of which carries up to about 2.6 mA.
 
-On the build of commit dd1d412 each level's static drop at its sign-off workload is 1.292% on ``VDD`` (1.231% on ``VSS``) for the top's grid, 0.677% for the search partition, 0.298% for a base slice and 0.314% for an ECO slice, so the worst sum, under the search partition, is 1.969% of 3%. Each figure is the sign-off run's, with every supply pin of its level (the top's 37 M7 straps of each net, a partition's M6 pins) taken as an ideal source, so the top's figure leaves out the drop along the chip's M8 straps between crossings. The drop in the chip's M8 straps and above is outside the block's budget. The block draws an estimated 261 mW, or 373 mA at 0.70 V, as derived in section Power of the specification. The sign-off figure comes from the testbench's workload run.
+On the build of commit 4c17508 each level's static drop at its sign-off workload is 1.330% on ``VDD`` (1.368% on ``VSS``) for the top's grid, 0.677% for the search partition, 0.298% for a base slice and 0.314% for an ECO slice, so the worst sum, under the search partition, is 2.007% of 3% on ``VDD`` (``make check-layout-fpi_top``). Each figure is the sign-off run's, with every supply pin of its level (the top's 37 M7 straps of each net, a partition's M6 pins) taken as an ideal source, so the top's figure leaves out the drop along the chip's M8 straps between crossings. The drop in the chip's M8 straps and above is outside the block's budget. The block draws an estimated 261 mW, or 373 mA at 0.70 V, as derived in section Power of the specification. The sign-off figure comes from the testbench's workload run.
 
 Hand-off views
 --------------

@@ -205,3 +205,46 @@ Verdict                        OPEN, 26 passed           FAIL (``record``), 25 p
 
 The alignment did its part: ``axil_clk``'s registers moved to 610.1 ps in function and 625.8 ps in test against ``clk``'s mean of 614.2 ps (round 2's measurement), and the AXI4-Lite shift hold miss fell from -101.5 to -20.0 ps. Round 2 would have taken one more delay buffer out ahead of the test input. The rest is worse. The full route placed the repair's buffers on wires the estimate had not foreseen: the dense stage's cells stand in the east channel, 200 um from their pins, and ``s_dense_tdata[25]`` now drives 73 fF straight into a repeater (537 ps at the port), and the result stage's clock leaf at the north margin rose to 755 ps of slew, which is the func hold miss in the result stage's scan chain and the port skew. Both follow from the stages' cells standing outside their region. The repair's estimate (setup -10.4 ps) therefore says little about this top until the stages stand beside their pins, and the full route does not give back the route stage's quality on it. The second round's buffers named ``clock_align_*`` could not be taken out again, since only the tree's ``clock_delay_*`` cells were counted as delay buffers; the alignment now counts both.
 
+
+Port stages without port-driven clock gates
+===========================================
+
+The whole sign-off run of the top of commit dd1d412 missed setup at SS by 229.5 ps from ``m_result_tready`` into the result stage's clock gate enables. The gates were clocked at 320 ps against a mean clock arrival of 653 ps, so the input had about 100 ps of its 489 ps left at the gate::
+
+   -0.2295 u_result_port.u_buffer.u_spare_gate.u_icg <- m_result_tready
+   -0.2228 u_result_port.u_buffer.u_head_gate.u_icg  <- m_result_tready
+   -0.1506 u_load_port.load_open                     <- s_load_tdata
+   -0.1353 u_load_port.u_buffer.u_spare_gate.u_icg   <- u_clocking.u_core_sync.stage2_n
+   -0.0628 u_accumulate.g_lane (125 endpoints)       <- u_gather.lane_slot
+
+Commit bf815ea held all six entries of the three port stages with enable muxes. Its tree stage stopped: hold repair inserted 6,412 buffers and 19 found no site (DPL-0036), as a review of the change had predicted from the region's room (findings R22 to R26 of *Design review*). Commit 961f57f keeps the gates where their enables can come from registers: every entry loads whenever it is free and the valid flags alone follow the port, so only the result stage's head, whose enable is the pop from ``m_result_tready``, has enable muxes (138). The top's tree stage also legalizes again with a longer reach when cells find no site.
+
+The top was then built by ``make final-fpi_top`` at 7 threads on the partitions of the release build (their stamps up to date), its whole sign-off run made by ``make signoff-fpi_top SIGNOFF_FLAGS=--record``, and the ECO top by ``make eco-final-fpi_top`` and ``make signoff-fpi_top_eco SIGNOFF_FLAGS=--record``. The tree stage inserted 7,605 hold buffers and legalized them in its first attempt, so its longer reach was not used. The post-route repair's first round stopped once on DRT-1231 (``u_registers.counter[24]/SE``), left 768 router violations in its second attempt and was routed again from the start in a session of its own, which left none. Its second round added 373 cells and routed clean incrementally. The repair's own extraction read::
+
+   eco: round1_before ss  setup   -35.1 ps at  641 endpoints  hold   -41.7 ps at   22 endpoints   125 pins over slew, capacitance or fanout
+   eco: round1_before ff  setup     0.0 ps at    0 endpoints  hold   -88.6 ps at   79 endpoints    60 pins over slew, capacitance or fanout
+   eco: round2_after ss   setup   -51.3 ps at  147 endpoints  hold     0.0 ps at    0 endpoints     2 pins over slew, capacitance or fanout
+   eco: round2_after ff   setup   -32.7 ps at    1 endpoints  hold   -29.0 ps at   10 endpoints     1 pins over slew, capacitance or fanout
+
+=============================  ========================  ==========================================
+Figure, whole sign-off run     Top of commit dd1d412     Top of commit 961f57f
+=============================  ========================  ==========================================
+Setup slack, SS                -229.5 ps (571)           -271.1 ps (139), 16.6 ns in all
+Setup slack, TT and FF         not recorded              -115.1 ps (28), -33.2 ps (1)
+Hold slack, func               -33.5 ps                  -0.4 ps at FF (1)
+Hold slack, shift              -101.5 ps                 -12.9 ps at SS (1), AXI4-Lite input
+Port skew, SS                  93.2 ps (128 of 490)      116.7 ps (6 of 489), result stage's head
+Clock slew, TT                 271.4 ps (70 pins)        318.4 ps (66 pins), ``u_accumulate.result_data``
+Slew pins over the limit, SS   114                       2, worst 334.4 ps (``wire21811/A``)
+Wire length                    467,490 um                488,440 um
+Verdict                        OPEN, 26 passed           FAIL (``levels``), 25 passed
+=============================  ========================  ==========================================
+
+Every setup miss at SS is now ``m_result_tready`` into the result stage's head entry (139 endpoints), and the hub's own misses of the top of commit dd1d412 (474 endpoints from ``u_gather`` into ``u_accumulate``, up to -62.8 ps) were repaired after the route. The worst path spends 624 ps from the port to the register, most of it on wires: the port's buffer drives 20.8 fF, the enable's tree three more long nets, and the last mux 20.4 fF to its register. The result stage's registers still stand over the region and the hub's west edge (116 of 281 in the region at the place stage), so the pop reaches 138 scattered muxes, and the same spread gives the head's clock leaves their 94 ps and the port skew of 6 registers. Without port-driven gates the misses are now on the stage's placement alone, which the trial below addressed and which is open. The clock slew is again the leaf of ``u_accumulate.result_data`` at the north margin. ``levels`` failed only because the partitions' sign-off runs came from before the change of the top's RTL, which their benches read. They were run again afterwards (*Sign-off of this build* in the README).
+
+Exclusive region with its cells laid before global placement (trial)
+--------------------------------------------------------------------
+
+The region of the fourth attempt (50 um with 16.2 um of spill rows, its cells laid into its rows before global placement and held while the stage placed the rest, M4 stream pins two tracks apart) was tried again on the RTL of commit 961f57f with the region exclusive, so that the legalizer keeps repair and hold buffers out of the members' rows (branch ``trial/region-exclusive``, not in the build). Its place stage read +21.7 ps of setup at SS on the placement estimate, against -150.3 ps for the build's region, where only 116 of the result stage's 281 registers and none of the dense stage's stood in the region. The tree stage's hold repair then inserted 6,218 buffers, 271 cells found no site, and the second legalization, with the longer reach, moved cells by 35,516 um in all and at most 60.4 um. The global route ended with 86,517 overflows and 856,481 um of wire, against none and 562,104 um on the build, so the stage stopped. The exclusive region keeps the stages beside their pins, but the mouth of the west channel then has no room for the hold buffers of the stages and the crossings.
+
+The longer reach of the tree stage's legalization is given to ``detailed_placement -max_displacement`` in microns, not in sites, so it is 2,000 by 400 um rather than the 108 um that the comment in ``flow/fpi_top/cts_trunk.tcl`` states, and the comment on the eco stage's second legalization (1,000 by 200, stated as 54 um) has the same error. The build's tree stage never needed the second legalization. Both comments are to be corrected when those stages run again, since a change to either file starts its stage again.
