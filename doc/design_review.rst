@@ -125,7 +125,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R23
      - high
      - Enable muxes on all six entries add about 600 cells (66 um2) to the stages, which takes the 388 um2 region from about 90% to 103% full before the enable trees, clock and scan-enable buffers and hold buffers. The region and its spill rows hold 494 um2 at full density. A first build with muxes on every entry stopped in the tree stage, where 19 hold buffers found no site (DPL-0036).
-     - Only the result stage's head needs an enable from a port. Every entry loads whenever it is free, the valid flags alone follow the port, and the other five entries stay behind clock gates whose enables come from registers and the hub. The tree stage of the top legalizes cells that find no site again with a reach of 108 um. The region's size stays open with R19.
+     - Only the result stage's head needs an enable from a port. Every entry loads whenever it is free, the valid flags alone follow the port, and the other five entries stay behind clock gates whose enables come from registers and the hub. The tree stage of the top legalizes cells that find no site again with a longer reach (``-max_displacement {2000 400}``, which the tool reads in microns). The region's size stays open with R19.
      - the placement stage's own count of the region's cells
    * - R24
      - medium
