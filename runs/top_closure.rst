@@ -237,10 +237,10 @@ Port skew, SS                  93.2 ps (128 of 490)      116.7 ps (6 of 489), re
 Clock slew, TT                 271.4 ps (70 pins)        318.4 ps (66 pins), ``u_accumulate.result_data``
 Slew pins over the limit, SS   114                       2, worst 334.4 ps (``wire21811/A``)
 Wire length                    467,490 um                488,440 um
-Verdict                        OPEN, 26 passed           FAIL (``levels``), 25 passed
+Verdict                        OPEN, 26 passed           OPEN, 26 passed
 =============================  ========================  ==========================================
 
-Every setup miss at SS is now ``m_result_tready`` into the result stage's head entry (139 endpoints), and the hub's own misses of the top of commit dd1d412 (474 endpoints from ``u_gather`` into ``u_accumulate``, up to -62.8 ps) were repaired after the route. The worst path spends 624 ps from the port to the register, most of it on wires: the port's buffer drives 20.8 fF, the enable's tree three more long nets, and the last mux 20.4 fF to its register. The result stage's registers still stand over the region and the hub's west edge (116 of 281 in the region at the place stage), so the pop reaches 138 scattered muxes, and the same spread gives the head's clock leaves their 94 ps and the port skew of 6 registers. Without port-driven gates the misses are now on the stage's placement alone, which the trial below addressed and which is open. The clock slew is again the leaf of ``u_accumulate.result_data`` at the north margin. ``levels`` failed only because the partitions' sign-off runs came from before the change of the top's RTL, which their benches read. They were run again afterwards (*Sign-off of this build* in the README).
+Every setup miss at SS is now ``m_result_tready`` into the result stage's head entry (139 endpoints), and the hub's own misses of the top of commit dd1d412 (474 endpoints from ``u_gather`` into ``u_accumulate``, up to -62.8 ps) were repaired after the route. The worst path spends 624 ps from the port to the register, most of it on wires: the port's buffer drives 20.8 fF, the enable's tree three more long nets, and the last mux 20.4 fF to its register. The result stage's registers still stand over the region and the hub's west edge (116 of 281 in the region at the place stage), so the pop reaches 138 scattered muxes, and the same spread gives the head's clock leaves their 94 ps and the port skew of 6 registers. Without port-driven gates the misses are now on the stage's placement alone, which the trial below addressed and which is open. The clock slew is again the leaf of ``u_accumulate.result_data`` at the north margin. The top's first whole run failed ``levels`` only because the partitions' sign-off runs came from before the change of the top's RTL, which their benches read. Both partitions were run again (SIGNOFF PASS, with the same figures), and the top's run repeated after them passed ``levels`` with the figures above.
 
 Exclusive region with its cells laid before global placement (trial)
 --------------------------------------------------------------------
