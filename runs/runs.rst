@@ -49,6 +49,7 @@ top, flow of dd1d412       fpi_top     sign-off       -229.5    -12,690   -101.5
 slice ECO, own bench       fpi_slice   sign-off       +32.5     0         +9.7     0         0        1,818.8     functional_eco.rst
 top, flow of 961f57f       fpi_top     sign-off       -271.1    -16,600   -12.9    0         0        6,914.5     top_closure.rst
 top, exclusive region      fpi_top     global route   not run   n/a       n/a      86,517    n/a      n/a         top_closure.rst
+top, release 1.0 build     fpi_top     sign-off       -271.1    -16,600   -12.9    0         0        6,914.5     release.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.
