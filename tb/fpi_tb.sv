@@ -154,6 +154,11 @@ module fpi_tb;
   logic [129:0] load_queue [$];
   logic [32:0] dense_queue [$];
   int load_gap;
+  // idle cycles after a feature beat of each group, and one more after every
+  // sixteenth feature beat while load_drift is set
+  int load_pause [0:3];
+  bit load_drift;
+  int load_idle_left;
   int dense_gap;
   int result_gap;
   int result_stall_percent;
@@ -609,8 +614,15 @@ module fpi_tb;
       load_valid = 0;
       if (load_queue.size() > 0)
         void'(load_queue.pop_front());
+      if (load_beat[128] && model.feature_beats > 0) begin
+        load_idle_left = load_pause[(model.feature_beats - 1) % 4];
+        if (load_drift && model.feature_beats % 16 == 0)
+          load_idle_left++;
+      end
+    end else if (load_idle_left > 0) begin
+      load_idle_left--;
     end
-    if (!load_valid && !core_in_reset && load_queue.size() > 0 && !random_percent(load_gap)) begin
+    if (!load_valid && !core_in_reset && load_queue.size() > 0 && load_idle_left == 0 && !random_percent(load_gap)) begin
       load_valid = 1;
       load_beat = load_queue[0];
     end
@@ -1920,6 +1932,8 @@ module fpi_tb;
     check_final_counts(9, dense_edges.size());
     check_slice_contention();
     check_final_counts(14, dense_edges.size());
+    check_gather_backlog();
+    check_final_counts(18, dense_edges.size());
   endtask
 
   // Dense points whose neighbours all sit in slice 0, while the writes of far
@@ -1934,31 +1948,7 @@ module fpi_tb;
     int timing [$];
     int quiet_phases;
     set_gaps(0, 0, 0);
-
-    // targets at every fourth index, each followed by three points of the
-    // first cell, which come out of order and are dropped for CELL_ORDER
-    for (int k = 0; k < 4; k++)
-      early.push_back(point_at(random_below(32), 224 + random_below(32), random_below(32)));
-    for (int c = 0; c < 8; c++) begin
-      for (int j = 0; j < 3; j++) begin
-        early.push_back(point_at(32 + 32 * c[0] + random_below(32), 32 + 32 * c[1] + random_below(32),
-                                 32 + 32 * c[2] + random_below(32)));
-        for (int f = 0; f < 3; f++)
-          early.push_back(point_at(random_below(32), 224 + random_below(32), random_below(32)));
-      end
-    end
-
-    // far points, whose writes go on while the gathers run
-    tile_points.delete();
-    for (int k = 0; k < 160; k++)
-      tile_points.push_back(point_at(160 + random_below(96), random_below(256), random_below(256)));
-    group_by_cell();
-    tile_points = {early, tile_points};
-    random_features();
-
-    // dense points that see only the eight cells of the targets
-    for (int k = 0; k < 40; k++)
-      probe_points.push_back({k == 39, 8'(k), 8'(48 + random_below(32)), 8'(48 + random_below(32)), 8'(48 + random_below(32))});
+    contention_tile(0, 160, early, probe_points);
 
     // reference, with the features loaded first
     queue_coordinates(0, 0, 1);
@@ -1974,9 +1964,7 @@ module fpi_tb;
         @(sampled);
       queue_coordinates(0, 0, 1);
       queue_features();
-      while (!(model.section == SECTION_LOADED
-               || (model.section == SECTION_FEATURES && model.feature_beats >= 4 * early.size() + 32)))
-        @(sampled);
+      wait_targets_written(early.size());
       contention_timing(probe_points, timing);
       if (tile_features_edge < result_beat_edges[result_beat_edges.size() - 2 * probe_points.size()])
         fail("bench: the feature section ended before half of the slice 0 results");
@@ -1990,6 +1978,74 @@ module fpi_tb;
     expect_sticky(4'b0001);
     axil_write(ADDRESS_STATUS, 32'h0000_0100);
     expect_sticky(4'b0000);
+  endtask
+
+  // Dense points whose neighbours all sit in one slice, while the writes of far
+  // points reach it on cycles 0, 1, 3 and 5 of a point, with one idle cycle
+  // after groups 1 and 2. Every round of 16 feature beats takes one cycle more
+  // than the one before, so the writes meet the group rotation at each phase in
+  // turn. At one phase three of a point's writes take the macro of the oldest
+  // pending gather, the gather hold reaches three, and the slice lowers
+  // req_ready just as the top issues behind a waiting request, which then waits
+  // in the spare entry of the top's request buffer.
+  task automatic check_gather_backlog();
+    set_gaps(0, 0, 0);
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [23:0] early [$];
+      logic [32:0] probe_points [$];
+      contention_tile(slice, 160, early, probe_points);
+      load_pause = '{0, 1, 1, 0};
+      load_drift = 1;
+      queue_coordinates(0, 0, 1);
+      queue_features();
+      wait_targets_written(early.size());
+      foreach (probe_points[k])
+        dense_queue.push_back(probe_points[k]);
+      wait_idle();
+      load_pause = '{0, 0, 0, 0};
+      load_drift = 0;
+      if (tile_features_edge < tile_last_result_edge)
+        fail($sformatf("bench: the feature section ended before the last result of slice %0d", slice));
+      expect_sticky(4'b0001);
+      axil_write(ADDRESS_STATUS, 32'h0000_0100);
+    end
+    expect_sticky(4'b0000);
+  endtask
+
+  // Targets at every fourth index from the slice's own, each followed by three
+  // points of the first cell, which come out of order and are dropped for
+  // CELL_ORDER. Far points follow, whose writes go on while the gathers run,
+  // and the probe points see only the eight cells of the targets.
+  task automatic contention_tile(input int slice, input int far_count,
+                                 output logic [23:0] early [$], output logic [32:0] probe_points [$]);
+    early.delete();
+    probe_points.delete();
+    for (int k = 0; k < 4 + slice; k++)
+      early.push_back(point_at(random_below(32), 224 + random_below(32), random_below(32)));
+    for (int c = 0; c < 8; c++) begin
+      for (int j = 0; j < 3; j++) begin
+        early.push_back(point_at(32 + 32 * c[0] + random_below(32), 32 + 32 * c[1] + random_below(32),
+                                 32 + 32 * c[2] + random_below(32)));
+        for (int f = 0; f < 3; f++)
+          early.push_back(point_at(random_below(32), 224 + random_below(32), random_below(32)));
+      end
+    end
+
+    tile_points.delete();
+    for (int k = 0; k < far_count; k++)
+      tile_points.push_back(point_at(160 + random_below(96), random_below(256), random_below(256)));
+    group_by_cell();
+    tile_points = {early, tile_points};
+    random_features();
+
+    for (int k = 0; k < 40; k++)
+      probe_points.push_back({k == 39, 8'(k), 8'(48 + random_below(32)), 8'(48 + random_below(32)), 8'(48 + random_below(32))});
+  endtask
+
+  task automatic wait_targets_written(input int early_count);
+    while (!(model.section == SECTION_LOADED
+             || (model.section == SECTION_FEATURES && model.feature_beats >= 4 * early_count + 32)))
+      @(sampled);
   endtask
 
   function automatic bit same_timing(input int first [$], input int second [$]);
@@ -2643,6 +2699,9 @@ module fpi_tb;
     s_axil_araddr = '0;
     s_axil_rready = 0;
     load_gap = 0;
+    load_pause = '{0, 0, 0, 0};
+    load_drift = 0;
+    load_idle_left = 0;
     dense_gap = 0;
     result_gap = 0;
     result_stall_percent = 0;
