@@ -11,7 +11,7 @@
    localparam int RESET_CLEAR_CYCLES = 6;
    localparam int RESET_RELEASE_CYCLES = 10;
  
-@@ -1801,10 +1803,11 @@
+@@ -1937,10 +1939,11 @@
    endtask
  
    // Dense points whose neighbours all sit in slice 0, while the writes of far
@@ -27,7 +27,7 @@
    task automatic check_slice_contention();
      logic [23:0] early [$];
      logic [32:0] probe_points [$];
-@@ -1862,8 +1865,8 @@
+@@ -1972,8 +1975,8 @@
          quiet_phases++;
      end
      $display("slice 0 contention: %0d of 4 load phases leave the results as without writes", quiet_phases);
@@ -38,3 +38,16 @@
  
      expect_sticky(4'b0001);
      axil_write(ADDRESS_STATUS, 32'h0000_0100);
+@@ -1984,10 +1987,8 @@
+   // points reach it on cycles 0, 1, 3 and 5 of a point, with one idle cycle
+   // after groups 1 and 2. Every round of 16 feature beats takes one cycle more
+   // than the one before, so the writes meet the group rotation at each phase in
+-  // turn. At one phase three of a point's writes take the macro of the oldest
+-  // pending gather, the gather hold reaches three, and the slice lowers
+-  // req_ready just as the top issues behind a waiting request, which then waits
+-  // in the spare entry of the top's request buffer.
++  // turn. A gather takes its macro from a write here, so no gather is held and
++  // each write that meets a gather waits one edge instead.
+   task automatic check_gather_backlog();
+     set_gaps(0, 0, 0);
+     for (int slice = 0; slice < 4; slice++) begin
