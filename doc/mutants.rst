@@ -1,7 +1,7 @@
 Mutants that the testbench cannot catch
 =======================================
 
-The mutants check of ``fpi_top`` draws its mutants from the RTL and runs the top-level testbench on each of them. Two of the drawn mutants change nothing at the ports of ``fpi_top`` under any input, but the proof in the check does not finish on them, so they stand as survivors. The argument for each is given here from the RTL. The draw moves when the RTL gains expressions, and on the RTL of commit 961f57f (stream port stages without port-driven clock gates) these two are mutants 19 and 21, where they were 17 and 19 before. That draw has a third survivor, mutant 18, which the testbench misses and which has no better test yet (below). Two survivors of an earlier draw, 27 and 106 below, are caught by checks in the runs ``test=overlap`` and ``test=joint_reset``, which stay in the testbench.
+The mutants check of ``fpi_top`` draws its mutants from the RTL and runs the top-level testbench on each of them. Two of the drawn mutants change nothing at the ports of ``fpi_top`` under any input, but the proof in the check does not finish on them, so they stand as survivors. The argument for each is given here from the RTL. The draw moves when the RTL gains expressions, and on the RTL of commit 961f57f (stream port stages without port-driven clock gates) these two are mutants 19 and 21, where they were 17 and 19 before. Mutant 18 of that draw survived as well, because no run filled the spare entry of a gather request buffer, and the run ``test=overlap`` now catches it (below). Two survivors of an earlier draw, 27 and 106 below, are caught by checks in the runs ``test=overlap`` and ``test=joint_reset``, which stay in the testbench.
 
 ======  ================================================  ====================================================
 Mutant  Change                                            Outcome
@@ -12,6 +12,9 @@ Mutant  Change                                            Outcome
 21      ``rtl/fpi_slice_products.sv:43``, weight bit 7    equivalent at the ports of ``fpi_top``, and at the
         stuck at 0 in ``plus_two_next`` of the top        ports of ``fpi_slice`` for every weight from 0 to
         digit in ``u_slice1``                             256
+18      ``rtl/fpi_clock_gate.sv:8``, clock of the spare   caught by ``test=overlap``
+        entry's gate stuck at 0 in
+        ``u_gather.g_request[2].u_buffer``
 27      ``rtl/fpi_slice_bank_enable.sv:15``,              caught by ``test=overlap``
         ``gather_bank[1]`` stuck at 1 in the collision
         term of ``u_slice0``
@@ -36,7 +39,26 @@ The interface specifies ``req_weight`` of ``fpi_slice`` from 0 to 256. Inside th
 Spare entry of a gather request buffer (18)
 -------------------------------------------
 
-Mutant 18 holds the clock of the spare entry's gate in the request buffer of slice 2 (``u_gather.g_request[2]``) at 0, so that entry never loads. The spare fills only when a request is pushed while the head waits for the slice's ``req_ready``, and a slice lowers ``req_ready`` only while its gather hold is full, which needs writes that keep winning its banks. The run ``test=overlap`` builds that contention in slice 0 alone, and no run builds it in slice 2, so the mutant survives. It is not equivalent: a request that lands in the spare would be lost. The check still passes its bars (27 of 30). A run that loads features while dense points gather from slice 2 is the test it needs, and it is not written yet, because the testbench already holds the twelve runs that the check allows, so ``test=overlap`` must be widened to every slice.
+Mutant 18 holds the clock of the spare entry's gate in the request buffer of slice 2 (``u_gather.g_request[2]``) at 0, so that entry never loads. A request that the top pushes while the head waits for ``req_ready`` goes to the spare entry, and under the mutant the stale contents of that entry reach the slice in its place. The top pushes behind a waiting head only when a slice lowers ``req_ready`` in a cycle in which the top issues to it. A slice lowers ``req_ready`` when the gathers that it will hold, with one more for a raised ready, fill the four entries of its gather hold, and in the base revision a gather is held only when the head write takes its macro.
+
+Writes that reach a slice on consecutive cycles do not get that far. The top offers slice ``s`` group ``rotation + s``, and the four writes of a point come in group order, so after the first held gather the oldest held one is a group behind the head write, and the hold keeps one gather. Writes on every other cycle fill the hold to three, but a slice has six gather credits, so each cycle without a grant takes away the issue four cycles later, and with that spacing the top's buffer is empty in the cycle in which ``req_ready`` falls. The slice 0 check of the overlap run (below) loads at full rate, and its hold never passed one gather.
+
+The overlap run therefore ends with one tile for each slice. As in the slice 0 check, the targets sit at every fourth index from the slice's own, 40 dense points see only the targets, and 160 far points load while the gathers run. The feature section leaves an idle cycle after each beat of groups 1 and 2, so a slice takes the writes of a point on cycles 0, 1, 3 and 5. Every round of 16 feature beats takes one cycle more than the one before, so these writes meet the group rotation at each of the four phases in turn. At one phase the first write takes the macro of an arriving gather, the third and fourth take the macros of the oldest held gathers, and the hold reaches three. The slice then lowers ``req_ready`` in the cycle in which the top issues behind the request that has just reached the head, and that request waits in the spare entry. The results are compared with the reference model as in every run, and the run fails if a tile's feature section ends before its last result. The run grew from 34,076 to 42,106 cycles.
+
+In a simulation of the run with a probe bound to ``fpi_top_gather`` and ``fpi_slice``, which is not kept in the repository, 5, 4, 5 and 4 requests waited in the spare entries of slices 0 to 3, and no hold held more than three gathers. With mutant 18 applied by hand to a copy of the RTL the run fails on five result beats of slice 2's tile, the first of them::
+
+  BENCH FAIL 36649067 ns cycle 39072: result beat 6268 group 0: expected last 0 tag 03 data 473a22cdfee5cc57d33519d8af144d14, seen last 0 tag 03 data 21f3b38fdb8e15b829295f466bd999e6 (neighbours 3: 50/147 46/64 18/45)
+
+The mutants check (``signoff run signoff/fpi_top.toml --only mutants``) gives these figures. Both checkouts hold the RTL of commit 961f57f, so the draw is the same.
+
+===============================  =====================  ==================  ==============
+Checkout                         Caught over all        Caught in control   Survivors
+===============================  =====================  ==================  ==============
+commit 3810cab                   27 of 30 (90.0%)       20 of 20            18, 19, 21
+commit 5ea612b                   28 of 30 (93.3%)       20 of 20            19, 21
+===============================  =====================  ==================  ==============
+
+On commit 5ea612b the check names ``test=overlap`` as the run that fails on mutant 18. Mutant 10 was proved equivalent and replaced in both runs.
 
 Checks that catch 27 and 106
 ----------------------------
@@ -87,4 +109,21 @@ In the ECO revision ``wr_ready`` is 0 only while the slice is in reset and in th
 Top mutants of the ECO revision
 -------------------------------
 
-The mutants check of ``fpi_top_eco`` draws over the ECO revision's RTL and runs its top-level testbench. On the RTL of commit 961f57f it caught 25 of 30 mutants over all modules (83.3%, at least 85%) and 20 of 20 in control logic, so the check fails. Survivors 20 and 21 are the two equivalent mutants of the base draw above. Survivor 1 holds ``push`` of slice 3's gather hold at 0 and survivor 17 holds bit 4 of a slice's head age at 0. Neither can show through the top, because no head is forced there and no gather is held, as the section above argues, and the ECO slice's own testbench reaches both. Survivor 19 is the spare entry of slice 2's gather request buffer, mutant 18 of the base draw. In the ECO revision a slice's ``req_ready`` never falls through the top, so that spare never fills there either.
+The mutants check of ``fpi_top_eco`` draws over the ECO revision's RTL and runs its top-level testbench. On the RTL of commit 961f57f it caught 25 of 30 mutants over all modules (83.3%, at least 85%), so the check fails, and 17 of 20 in control logic (85.0%, at least 70%). The checkout of commit 7be50c7, whose overlap run catches mutant 18 in the base revision, gave the same figures and survivors (``signoff run signoff/fpi_top_eco.toml --only mutants``).
+
+=========  ==========================================================  ===========================================
+Survivor   Change                                                      Needs
+=========  ==========================================================  ===========================================
+1          ``push`` of slice 3's gather hold stuck at 0                a held gather
+17         bit 4 of slice 1's head age stuck at 0                      a head that loses 16 times in a row
+19         the spare entry of slice 2's gather request buffer,         ``req_ready`` low while a request waits
+           mutant 18 of the base draw
+20, 21     the two equivalent mutants of the base draw above           nothing, equivalent
+90         ``write_ready_seen`` of slice 2 stuck at 1                  a write offered while ``wr_ready`` is 0
+105        slot 0 of slice 3's write queue loaded on every edge        a write that waits two edges in slot 0
+108        ``collision`` of slice 2 inverted in ``gather_lost``        a forced head
+=========  ==========================================================  ===========================================
+
+Survivors 90, 105 and 108 are drawn in control logic, the others over all modules. Survivor 105 loads slot 0 on every edge on which the queue holds a write. None of them can show through the top, and a wider overlap run cannot change that. In the ECO revision a gather loses its macro only to a forced head, so without one the slice holds no gather, ``req_ready`` stays high and no request buffer uses its spare entry. The groups that the top offers a slice follow the edge count, so two gathers on consecutive edges never share a macro, and a head write never loses two arbitrations in a row. Its age never passes 1. The writes to a slice come in group order across its points, so the head's group advances by one with each performed write while the offered group advances by one on every edge. After a lost arbitration the two groups meet again only after at least three edges without a performed write, and since at most one write arrives on an edge, the queue has emptied by then. It therefore never holds six writes. Gathers kept on one macro do not help either, because a slice is offered that macro's group on every fourth edge only, and the head wins on the three edges between. Survivor 90 is the ECO slice's mutant 21 of the section above, which cannot show through the top for the reason given there.
+
+In a simulation of the widened overlap run on the ECO revision with a probe bound to the write queues, which is not kept in the repository, no head age passed 1, no occupancy passed 2 and no head was forced. The ECO slice's own testbench reaches survivors 1 and 17 (*Slice mutants of the ECO revision*).
