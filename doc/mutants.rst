@@ -126,4 +126,4 @@ Survivor   Change                                                      Needs
 
 Survivors 90, 105 and 108 are drawn in control logic, the others over all modules. Survivor 105 loads slot 0 on every edge on which the queue holds a write. None of them can show through the top, and a wider overlap run cannot change that. In the ECO revision a gather loses its macro only to a forced head, so without one the slice holds no gather, ``req_ready`` stays high and no request buffer uses its spare entry. The groups that the top offers a slice follow the edge count, so two gathers on consecutive edges never share a macro, and a head write never loses two arbitrations in a row. Its age never passes 1. The writes to a slice come in group order across its points, so the head's group advances by one with each performed write while the offered group advances by one on every edge. After a lost arbitration the two groups meet again only after at least three edges without a performed write, and since at most one write arrives on an edge, the queue has emptied by then. It therefore never holds six writes. Gathers kept on one macro do not help either, because a slice is offered that macro's group on every fourth edge only, and the head wins on the three edges between. Survivor 90 is the ECO slice's mutant 21 of the section above, which cannot show through the top for the reason given there.
 
-In a simulation of the widened overlap run on the ECO revision with a probe bound to the write queues, which is not kept in the repository, no head age passed 1, no occupancy passed 2 and no head was forced. The ECO slice's own testbench reaches survivors 1 and 17 (*Slice mutants of the ECO revision*).
+The widened overlap run passes on the ECO revision and grew there from 35,250 to 44,080 cycles. In a simulation of it with a probe bound to the write queues, which is not kept in the repository, no head age passed 1, no occupancy passed 2 and no head was forced. The ECO slice's own testbench reaches survivors 1 and 17 (*Slice mutants of the ECO revision*).
