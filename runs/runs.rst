@@ -50,6 +50,11 @@ slice ECO, own bench       fpi_slice   sign-off       +32.5     0         +9.7  
 top, flow of 961f57f       fpi_top     sign-off       -271.1    -16,600   -12.9    0         0        6,914.5     top_closure.rst
 top, exclusive region      fpi_top     global route   not run   n/a       n/a      86,517    n/a      n/a         top_closure.rst
 top, release 1.0 build     fpi_top     sign-off       -271.1    -16,600   -12.9    0         0        6,914.5     release.rst
+top, trial 1, all laid     fpi_top     global route   not run   n/a       n/a      88,998    n/a      n/a         top_closure.rst
+top, trial 2, delay        fpi_top     global route   not run   n/a       n/a      63,055    n/a      n/a         top_closure.rst
+top, trial 3, 40 um laid   fpi_top     gplace failed  n/a       n/a       n/a      n/a       n/a      n/a         top_closure.rst
+top, trial 4, rows 50.8    fpi_top     global route   not run   n/a       n/a      38,363    n/a      n/a         top_closure.rst
+top, trial 5, result laid  fpi_top     eco, round 1   -2.8      n/a       -57.2    0         0        n/a         top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.

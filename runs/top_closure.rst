@@ -248,3 +248,58 @@ Exclusive region with its cells laid before global placement (trial)
 The region of the fourth attempt (50 um with 16.2 um of spill rows, its cells laid into its rows before global placement and held while the stage placed the rest, M4 stream pins two tracks apart) was tried again on the RTL of commit 961f57f with the region exclusive, so that the legalizer keeps repair and hold buffers out of the members' rows (branch ``trial/region-exclusive``, not in the build). Its place stage read +21.7 ps of setup at SS on the placement estimate, against -150.3 ps for the build's region, where only 116 of the result stage's 281 registers and none of the dense stage's stood in the region. The tree stage's hold repair then inserted 6,218 buffers, 271 cells found no site, and the second legalization, with the longer reach, moved cells by 35,516 um in all and at most 60.4 um. The global route ended with 86,517 overflows and 856,481 um of wire, against none and 562,104 um on the build, so the stage stopped. The exclusive region keeps the stages beside their pins, but the mouth of the west channel then has no room for the hold buffers of the stages and the crossings.
 
 The longer reach of the tree stage's legalization is given to ``detailed_placement -max_displacement`` in microns, not in sites, so it is 2,000 by 400 um rather than the 108 um that the comment in ``flow/fpi_top/cts_trunk.tcl`` states, and the comment on the eco stage's second legalization (1,000 by 200, stated as 54 um) has the same error. The build's tree stage never needed the second legalization. Both comments are to be corrected when those stages run again, since a change to either file starts its stage again.
+
+Port branch delay beside the clock pin, with the stages laid into their region (trials)
+---------------------------------------------------------------------------------------
+
+The tree stage's hold repair puts its buffers for the port stages' inputs into the rows of the west channel's mouth. On the tree database of the top of commit 961f57f, 1,803 cells that are not members of the stream port region stand in the region and its spill rows, 1,285 of them hold buffers, and every bit of ``s_load_tdata`` has seven hold buffers between its pin and its input buffer. The load stage's spare entry is the cause, since its registers are clocked late. The hold check from ``s_load_tdata[5]`` at SS on that database read::
+
+   u_load.u_buffer.head_data[102]/CLK, the input delay's reference   607.1 ps
+   u_load_port.u_buffer.spare_data[5]/CLK                             719.9 ps
+   slack (VIOLATED)                                                   -76.5 ps
+
+The stages' clock gates hang on a root beside the clock pin, which is reached at about 185 ps, so the branch balance puts 16 to 19 delay buffers ahead of each gate, in the mouth. On the tree database of trial 1 below, the legalizations after the balance had spread the spare gate's chain over 147.5 um of wire (the other gates' chains over 28.1 to 64.4 um), and all 16 leaves behind that gate stood at 757.5 to 763.5 ps against a median leaf of 681.2 ps (the timer's arrival at SS, midway between early and late).
+
+The trials take the region of the fourth attempt: the members laid into a 50 um region before global placement and held while the rest is placed, the region inclusive as in the build, and the M4 stream pins two tracks apart. Trials 2 to 4 add a shared delay. The least shortfall of the branches behind the stages' clock root goes in ahead of that root's first buffer, beside the clock pin, in rounds that each take four fifths of what is left, and each gate then takes only the rest (``clock_shared_delay`` in ``flow/fpi_top/cts_trunk.tcl``, read by ``flow/clock_balance.tcl``). Trial 1 ran the flow files of commit 904e6c6 on the RTL of commit 961f57f. Trial 2 is commit bdd295b (branch ``trial/region-inclusive-laid``), and trials 3 and 4 are commits caee8bc and 57b692b (branch ``trial/region-40-laid``). Each was built by ``make groute-fpi_top`` in a build of its own on the partitions of the build, and none is in the build.
+
+==============================================  ============  ===============  ===============  ===============
+Figure                                          Build         Trial 1          Trial 2          Trial 4
+==============================================  ============  ===============  ===============  ===============
+Region length, rows into the channel            40, 50.8 um   50, 66.2 um      50, 66.2 um      50, 50.8 um
+Members laid before global placement            no            yes              yes              yes
+Shared delay beside the clock pin               no            no               15 buffers       14 buffers
+Place stage setup, SS, ideal clocks             -150.3 ps     +21.7 ps         +21.7 ps         +20.9 ps
+Hold buffers of the tree stage                  7,605         6,218            5,954            4,874
+Cells without a site after hold repair          none          269              76               80
+Second legalization, total and largest move     not needed    35,101, 60.3 um  13,674, 54.9 um  20,776, 96.6 um
+Tree stage setup, SS, placement estimate        -242.2 ps     -73.9 ps         -2.3 ps          -69.4 ps
+Global route overflow                           0             88,998           63,055           38,363
+Global route wire                               562,104 um    861,757 um       805,760 um       749,393 um
+==============================================  ============  ===============  ===============  ===============
+
+The shared delay did what it was meant to. With it the stages' hold buffers in the region and its spill rows fell to 881 on trial 2, with three on each bit of ``s_load_tdata`` instead of seven, and the cells that found no site after hold repair fell from 269 to 76. Trial 3 laid the members into the build's 40 um region, and its global placement stopped, since the laid members did not fit (``FLW-0035 stream port region: strip 0 is full``). Trial 4 keeps the 50 um region but ends its rows where the build's end. A quick global route of its placed block (30 congestion iterations, outside the flow) found 56 overflows, at the region's east end. After the tree stage, the members still did not all fit beside their own hold buffers (34 load stage and 16 result stage registers among the 80 cells without a site), and the second legalization moved cells by up to 96.6 um. Of the global route's 38,185 reported overflows, 31,006 lie in boxes with no capacity over the west slices around the mouth (x = 0 to 60 um, y = 60 to 120 um), where nets from the mouth's cells were routed over the partitions. The global route stage then stopped on EST-0005, as on trial 1, since the flow does not go on from an overflowed route.
+
+The mouth of the 11.88 um channel holds either the laid stages or their hold buffers and the channel's crossing, not both. Laying the stages gives the timing the stream ports need at placement (+20.9 against -150.3 ps), and the shared delay takes the delay chains and half of the input hold buffers out of the mouth, but neither frees the tracks around the mouth. The next attempt therefore took cells out of the mouth.
+
+Result stage alone in the region (trial 5)
+------------------------------------------
+
+Trial 5 (commit dfb1b77, branch ``trial/region-40-laid``) lays only the result stage, whose ``m_result_tready`` path is the one that misses, into the build's 40 um region with its 10.8 um of spill rows: 855 cells, 282 of them registers and clock gates, with the port buffers of ``m_result_*``. The load and dense stages, whose inputs have 380 and 420 ps of budget, are left to the placer and the hub's tree, and the shared delay is kept for the result stage's gates. It was built by ``make final-fpi_top`` in a build of its own on the partitions of the build.
+
+=============================================  ================  ================
+Figure                                         Build             Trial 5
+=============================================  ================  ================
+Place stage setup, SS, ideal clocks            -150.3 ps         +20.2 ps
+Hold buffers of the tree stage                 7,605             5,474
+Cells without a site after hold repair         none              none
+Tree stage setup, SS, placement estimate       -242.2 ps         -0.0 ps
+Global route overflow, wire                    0, 562,104 um     0, 568,843 um
+Global route stage setup, SS, estimate         -232.4 ps         -134.9 ps
+Detailed route                                 1,329 s, clean    1,151 s, clean
+Post-route repair, round 1, SS before          -35.1 ps (641)    -103.8 ps (714)
+Post-route repair, round 1, SS after repair    -52.0 ps (124)    0.0 ps
+Post-route repair, round 1, SS after routing   -51.5 ps (151)    -2.8 ps (5)
+Same, worst hold after routing, FF             -48.2 ps (44)     -57.2 ps (13)
+=============================================  ================  ================
+
+Endpoint counts are in brackets. The figures up to the post-route repair are the flow's own, on its estimates and its extraction with every corner loaded, which read the ``m_result_tready`` path far more kindly than sign-off did on the build (-35.1 ps before its repair against -271.1 ps signed off), so they compare the two tops but do not predict sign-off. The worst path on the global route's estimate is no longer ``m_result_tready`` but ``u_result_port.beat_ready`` into the gather entries' clock gate enables in the hub (-134.9 ps), a register that now stands in the mouth and crosses the channel. The incremental route of round 1 left 839 violations and the block was routed again from the start, as on the build. The full route left no violation, and on the flow's extraction after it setup read -2.8 ps at SS on 5 endpoints, where the build read -51.5 ps on 151 at the same point. The second round was running when this record was written, so the trial has no final stage and no sign-off run, and the figures that sign-off judges (setup and hold on the extracted layout, port skew, clock slew, the flat insertion delay) are not known for it. Its build is kept outside the repository.
