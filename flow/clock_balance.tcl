@@ -91,7 +91,11 @@ proc latest_of {means} {
 
 # whether a clock gate's own clock passes one of the buffers named
 proc behind_any {inst names} {
-  set net [[$inst findITerm CLK] getNet]
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  set net [$input getNet]
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -137,6 +141,53 @@ foreach partition $partitions {
 
 set delay_count 0
 set latest [latest_of [branch_latencies]]
+
+# shared delay of a group of branches
+# A level can name a buffer whose branches all stand well ahead of the latest
+# one, and a place for their delay. Their least shortfall goes in ahead of that
+# buffer, so that each branch takes only the rest at its own gate.
+proc shared_shortfall {root_name latest} {
+  set block [ord::get_db_block]
+  set least ""
+  dict for {key mean} [branch_latencies] {
+    lassign $key clock branch_name
+    if {$branch_name eq "" || [string match BLOCK:* $branch_name]} {
+      continue
+    }
+    if {![behind_any [$block findInst $branch_name] [list $root_name]]} {
+      continue
+    }
+    set shortfall [expr {[dict get $latest $clock] - $mean}]
+    set least [expr {$least eq "" ? $shortfall : min($least, $shortfall)}]
+  }
+  return $least
+}
+
+if {[info exists ::clock_shared_delay]} {
+  lassign $::clock_shared_delay root_name point
+  lassign $point x y
+  set shared 0
+  for {set round 0} {$round < 3} {incr round} {
+    set least [shared_shortfall $root_name $latest]
+    if {$least eq "" || $least < 2 * $branch_tolerance + $delay_buffer_ps} {
+      break
+    }
+    # The kit's buffer gives more than its nominal delay on a wire, so each round
+    # takes four fifths of what is left.
+    set buffers [expr {max(1, int(0.8 * ($least - $branch_tolerance) / $delay_buffer_ps))}]
+    for {set count 0} {$count < $buffers} {incr count} {
+      set name clock_delay_[incr delay_count]
+      insert_buffer -buffer_cell $delay_buffer_cell -load_pins [get_pins $root_name/A] \
+        -location [list [expr {$x + 0.6 * $shared}] $y] -buffer_name $name -net_name ${name}_net
+      incr shared
+    }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set least [shared_shortfall $root_name $latest]
+  puts [format "shared delay ahead of %s: %d buffers, least shortfall left %.1f ps" $root_name $shared $least]
+}
 for {set round 0} {$round < 3} {incr round} {
   set means [branch_latencies]
   set moved 0

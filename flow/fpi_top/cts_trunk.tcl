@@ -27,7 +27,8 @@ set trunk_step 50.0
 # channel's mouth, and the nearest free rows beyond them can lie more than the
 # legalizer's default reach of 27 um away (DPL-0036 on 19 hold buffers). A
 # legalization that leaves cells without a site is run again with a reach of
-# 108 um.
+# 2,000 um across and 400 um along the columns, which the legalizer takes in
+# microns.
 rename detailed_placement detailed_placement_within_reach
 proc detailed_placement {args} {
   if {![catch {detailed_placement_within_reach {*}$args} message]} {
@@ -36,7 +37,7 @@ proc detailed_placement {args} {
   if {[llength $args] > 0 || ![string match *DPL-0036* $message]} {
     error $message
   }
-  puts "legalization: cells without a site, legalized again with a reach of 2000 sites and 400 rows"
+  puts "legalization: cells without a site, legalized again with a reach of 2000 by 400 um"
   detailed_placement_within_reach -max_displacement {2000 400}
 }
 
@@ -164,6 +165,11 @@ if {[llength $region_pins] > 0} {
   set region_chain [buffer_chain $region_pins [list [list 2.0 $margin_y] $centre] clock_ports]
   set root [lindex $region_chain end]
   $root setSourceType NETLIST
+  # The stages' gates need most of a branch's delay. Taken at each gate, it was
+  # 16 to 19 buffers in the channel mouth, where legalization spread one chain over
+  # 147 um and clocked its registers 80 ps late. The common part goes beside the
+  # clock pin instead.
+  set ::clock_shared_delay [list [[lindex $region_chain 0] getName] [list 3.0 $margin_y]]
   # The registers without a clock gate get a root of their own, which the branch
   # balance delays alone, while the gates behind the first root are delayed one by one.
   set register_pins {}

@@ -111,7 +111,9 @@ clear_rows {*}$mouth_box
 
 # stream pins
 # Dense and load streams on M4 and the result stream on M6, each centred on the west
-# channel, so they spill over the margin by a few microns at most.
+# channel, both two tracks apart. Pins beyond the channel must turn in the margin,
+# and at three tracks on M4 the outer pins stood 6 um past it, where the router ran
+# their nets east over the slices instead.
 proc spread_pins {names layer_name edge centre tracks} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -137,7 +139,7 @@ proc spread_pins {names layer_name edge centre tracks} {
   }
 }
 set channel_centre [expr {([lindex $channel_box 1] + [lindex $channel_box 3]) / 2}]
-spread_pins [port_names s_dense_* s_load_*] M4 west $channel_centre 3
+spread_pins [port_names s_dense_* s_load_*] M4 west $channel_centre 2
 spread_pins [port_names m_result_*] M6 west $channel_centre 2
 
 # south pins
