@@ -13,10 +13,9 @@ set groute_repair 0
 set east_mouth_length 30.0
 
 # stream port registers in the west channel, selected by instance name
-# The stages' 1,864 cells take about 350 um2 (625 registers and clock gates). Hold
-# repair adds more beside them (1,672 buffers, 124 um2, on the stages' nets in a
-# build with half the stages at the hub). The region's 35 rows hold 472 um2 over
-# 50 um, and the spill rows another 153 um2.
+# The stages' 1,726 cells take about 316 um2 (624 registers and clock gates) of the
+# region's 378 um2 over 40 um. Rows beyond 51 um of the channel took the tracks
+# that the channel's crossing needs (88,998 overflows with 66 um of rows).
 set port_register_prefixes {u_load_port. u_dense_port. u_result_port.}
-set port_region_length 50.0
-set port_region_spill 16.2
+set port_region_length 40.0
+set port_region_spill 10.8
