@@ -60,7 +60,7 @@ proc port_region_absorb {members} {
 
 # port buffers: every instance on a stream port's net
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(s_load_|s_dense_|m_result_)} [$bterm getName]]} {
+  if {![regexp "^($port_region_ports)" [$bterm getName]]} {
     continue
   }
   set net [$bterm getNet]

@@ -12,12 +12,12 @@ set groute_repair 0
 # cell-free length of the east channel from the hub
 set east_mouth_length 30.0
 
-# stream port registers in the west channel, selected by instance name
-# The stages' 1,726 cells take about 316 um2 (624 registers and clock gates), and
-# laid with a free site between neighbours they did not fit 40 um. The rows end
-# 50.8 um into the channel, as they did with the 40 um region. With 66 um of rows
-# the stages' cells took the tracks that the channel's crossing needs, and the
-# global route overflowed 88,998 times.
-set port_register_prefixes {u_load_port. u_dense_port. u_result_port.}
-set port_region_length 50.0
-set port_region_spill 0.8
+# result stage in the west channel, selected by instance name
+# With all three stages laid there (1,726 cells, 316 um2), the stages and their
+# hold buffers took the tracks around the mouth and the global route overflowed
+# 38,363 times. The load and dense stages, whose inputs have 380 and 420 ps of
+# budget, are left to the placer.
+set port_register_prefixes {u_result_port.}
+set port_region_ports m_result_
+set port_region_length 40.0
+set port_region_spill 10.8
