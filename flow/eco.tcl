@@ -207,7 +207,8 @@ if {!$full_route} {
 
   # A cell with no free site within reach among the locked ones frees the locked
   # cells within 5 um of it, and the legalization is run again with a reach of
-  # 54 um. Repair puts buffers along the wires that cross the top's west channel,
+  # 1,000 um across and 200 um along the columns, which the legalizer takes in
+  # microns. Repair puts buffers along the wires that cross the top's west channel,
   # whose rows are removed, and the middle of that channel lies over 27 um from
   # any row.
   for {set attempt 1} {1} {incr attempt} {
