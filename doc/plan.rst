@@ -222,7 +222,7 @@ stream outputs and ``axil_phase``       out, ``clk``              470 ps    439 
 ``scan_in``, ``scan_out``               in and out, shift         5,000 ps  4,972 ps of 10 ns
 ======================================  ========================  ========  ====================
 
-Each stream has a register stage of its own at its pins (``u_load_port``, ``u_dense_port`` and ``u_result_port``, see *Interface of the feature-propagation interpolation unit*). Every stream input ends in a register of its stage, and every stream output leaves a register of its stage or the ports-enable register. A clock gate is clocked ahead of the registers behind it, so an enable that comes from a port, such as ``m_result_tready`` into the result stage's pop or ``s_load_tvalid`` into the load stage's push, had only about 100 ps of its budget left at the gate, where a register at the mean clock arrival has the whole of it (*Design review*, findings R22 and R23). The stages' entries therefore load whenever they are free, not only on a push, and the valid flags alone follow the port's valid. The load and dense stages' gates then take their enables from the stages' own registers and the hub's ready, and only the result stage's head, which must hold while ``m_result_tready`` is low, is held by enable muxes instead of a gate. The stages stand in a placement region of their own in the mouth of the west channel, from the west margin 40 um into the channel, with 10.8 um of rows beyond it for the buffers that repair adds. East of that the channel holds no cells. The region's 388 um2 cannot hold the stages' 1,864 cells (about 350 um2 with their port buffers and the gates that only they read, at the placer's density), and the global placer, which keeps no region without a group and stops on one with a group, leaves about 700 of them outside it. Laying the cells into a longer region before global placement put all of them in it, but at 90 um the global route overflowed and at 64 um the hold buffers of the crossings found no room, so the region's size and the stages' placement are open (*Design review*, finding R19). The channel is then crossed from register to register in a full period, and a port keeps only the wire of a few microns between its pin and the stage. A ``BUFx2`` outside drives a port's few microns of M4 in about 25 ps, which leaves more than 400 ps of an input's 489 ps for the stage's own logic, and a result output needs about 55 ps from its register and 40 ps for its buffer and the 10 fF load, inside 439 ps. The stages hold about 620 flops, 4 clock gates and 138 enable muxes, about 370 um2 of cells with their port buffers, against the region's 388 um2. These are estimates.
+Each stream has a register stage of its own at its pins (``u_load_port``, ``u_dense_port`` and ``u_result_port``, see *Interface of the feature-propagation interpolation unit*). Every stream input ends in a register of its stage, and every stream output leaves a register of its stage or the ports-enable register. A clock gate is clocked ahead of the registers behind it, so an enable that comes from a port, such as ``m_result_tready`` into the result stage's pop or ``s_load_tvalid`` into the load stage's push, had only about 100 ps of its budget left at the gate, where a register at the mean clock arrival has the whole of it (*Design review*, findings R22 and R23). The stages' entries therefore load whenever they are free, not only on a push, and the valid flags alone follow the port's valid. The load and dense stages' gates then take their enables from the stages' own registers and the hub's ready, and only the result stage's head, which must hold while ``m_result_tready`` is low, is held by enable muxes instead of a gate. The result stage stands in a placement region of its own in the mouth of the west channel, from the west margin 40 um into the channel, with 10.8 um of rows beyond it for the buffers that repair adds. East of that the channel holds no cells. Its 855 cells (282 registers and clock gates, with the buffers on the result ports' nets) are laid into the region's rows in the order of a first global placement and held while the placement stage places the rest, since the global placer keeps no region without a group and stops on one with a group. The load and dense stages, whose inputs have 380 and 420 ps of external delay and so the most time left inside, are left to the placer, which puts them at the hub's west edge. With all three stages laid into the region (1,726 cells, 316 um2), the stages and their hold buffers took the tracks around the channel's mouth, and the top's global route overflowed at every length tried, from 40 to 90 um; with the result stage alone it routes without overflow (*Design review*, finding R19, and *Closure of the top: clock trunk, port stages, scan and grids*, sections on the trials of the port region and the result stage alone in it). The channel is then crossed from register to register in a full period, and a port keeps only the wire of a few microns between its pin and the stage. A ``BUFx2`` outside drives a port's few microns of M4 in about 25 ps, which leaves more than 400 ps of an input's 489 ps for the stage's own logic, and a result output needs about 55 ps from its register and 40 ps for its buffer and the 10 fF load, inside 439 ps. The stages hold about 620 flops, 4 clock gates and 138 enable muxes; the result stage's share of them fits the region's 388 um2 with room for the tree's buffers and the hold buffers of its crossings.
 
 The crossing carries about as many wires as the ports did (about 310 with the handshakes), now from register to register, because each stage's second entry stays beside the pins. The pins, their layers and their spread are unchanged.
 
@@ -247,8 +247,10 @@ The clock pin sits on M6 at the west edge, 2 um above the southwest corner, wher
 ===============================  ==========================================  =================================================
 Branch                           Leaves the trunk                            Reaches
 ===============================  ==========================================  =================================================
-stream ports                     a buffer of its own beside the clock pin    the port stages' clock gates and registers, in the
-                                                                             first 40 um of the west channel
+stream ports                     a buffer of its own beside the clock pin    the port stages' clock gates and registers: the
+                                                                             result stage in the first 40 um of the west
+                                                                             channel, the load and dense stages at the hub's
+                                                                             west edge
 divider                          the trunk buffer under the hub              the divider's register and the clock multiplexer's
                                                                              test input, beside it in the south margin
 hub                              the same buffer, then two buffers north     the hub's root, which drives each slice pin
@@ -256,7 +258,7 @@ hub                              the same buffer, then two buffers north     the
                                                                              tree each, the clock gates and the other registers
 ===============================  ==========================================  =================================================
 
-The tree is balanced on the registers and the SRAM clock pins, not on the partition pins. After the trees are built, each branch that is early against the latest one gets delay buffers at its root: a partition ahead of the buffer that drives its pin, counting its registers at the pin's latency plus the mean insertion delay of its timing view, a clock gate at its clock pin, and each group of ungated registers at its group root. ``axil_clk`` is balanced against ``clk`` at the multiplexer's output, so that the AXI4-Lite registers stand with the core registers that they exchange data with. The multiplexer's test input gets the divider's clock-to-output and output buffer in delay buffers, so that in ``shift``, where the multiplexer passes ``clk`` itself, those registers are clocked as in ``func``.
+The stream ports' branch needs most of a branch's delay, since it leaves the clock pin first. Taken at each of its clock gates, that was 16 to 19 delay buffers a gate in the channel's mouth, where legalization spread one chain over 147 um and clocked the load stage's spare entry 80 ps late, which cost seven hold buffers on every ``s_load_tdata`` bit. The delay that all of the branch's gates and register groups share therefore goes in as one chain beside the clock pin, ahead of the branch's first buffer, before each gate takes the rest at its own clock pin. The tree is balanced on the registers and the SRAM clock pins, not on the partition pins. After the trees are built, each branch that is early against the latest one gets delay buffers at its root: a partition ahead of the buffer that drives its pin, counting its registers at the pin's latency plus the mean insertion delay of its timing view, a clock gate at its clock pin, and each group of ungated registers at its group root. ``axil_clk`` is balanced against ``clk`` at the multiplexer's output, so that the AXI4-Lite registers stand with the core registers that they exchange data with. The multiplexer's test input gets the divider's clock-to-output and output buffer in delay buffers, so that in ``shift``, where the multiplexer passes ``clk`` itself, those registers are clocked as in ``func``.
 
 The branch balance works on the tree stage's placement estimate, which on the routed top of commit 48984b1 left the port stages' registers 177.6 ps ahead of the mean and ``axil_clk``'s registers after it. After the detailed route, the first round of post-route repair therefore measures each port stage branch (the stages' ungated registers and each of their clock gates) and ``axil_clk``'s registers on the extraction at SS, and moves each to ``clk``'s mean: an early branch takes delay buffers at its root, and a late one loses delay buffers from the chain ahead of its root. The second round measures again (*Design review*, finding R20). Lock-up latches join the register group, and the divider's register takes no part in the leaf balance, since a single early sink on the hub's root net or the divider's made that net an early leaf, and the leaf balance delayed the whole hub by four buffers (finding R21). The tree builder puts the hub's 65 clock gates about 200 ps below the gates' root in three or four levels, which makes the gated branches the latest. Grouped by place, about eight to a group behind one buffer each driven from the gates' root, they lowered the balance's target by 46 ps in a trial, which is not yet in the flow.
 
