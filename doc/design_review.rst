@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, finding R22 from the whole sign-off run of the top of commit dd1d412, and findings R23 to R26 from a review of the stages' enable muxes, given only the requirements, the interface and the plan, with nothing run. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, finding R22 from the whole sign-off run of the top of commit dd1d412, findings R23 to R26 from a review of the stages' enable muxes, and findings R27 to R31 from a review of the result stage's region and the port branch's shared delay, each given only the requirements, the interface and the plan, with nothing run. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R19
      - high
      - The stream port region, 40 um of the west channel (388 um2), could not hold the stages' 1,864 cells (about 350 um2), and the global placer keeps no region that has no group. After global placement 702 of its 1,793 cells stood outside it, some at the north margin 190 um from their pins: the result stage's clock leaf there had 188.8 ps of clock slew, 26 pins were over the slew limit, and the result stage's gate enable missed setup by 510.7 ps through 95 um of wire.
-     - Open. Laying the region's cells into its rows in the order of a first global placement, and holding them while the stage places the rest, put every cell in a 90 um region, but the top's global route overflowed (3,808), and at 64 um 725 hold buffers found no site. A group on the region stops the placer (GPL-0304). The region stays at 40 um.
+     - Laying the region's cells into its rows in the order of a first global placement, and holding them while the stage places the rest, put every cell in a 90 um region, but the top's global route overflowed (3,808), and at 64 um 725 hold buffers found no site. A group on the region stops the placer (GPL-0304). With all three stages laid, the global route overflowed at every length tried. Only the result stage is now laid into the 40 um region, and the load and dense stages, whose inputs have the most time left, are left to the placer.
      - the placement stage's own count of the region's cells, ``clocks`` and ``electrical`` of the top's whole sign-off run
    * - R20
      - high
@@ -142,5 +142,30 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - ``m_result_tready`` now ends at register inputs at the mean arrival rather than at clock gates clocked about 330 ps early, so it gains a hold check, which fails at FF for a branch more than about 33 ps late.
      - Hold repair on the pop's tree.
      - ``slack`` (hold) of the top's whole sign-off run
+   * - R27
+     - medium
+     - The result stage's rows in the first 50.8 um of the channel bring back rails and supply vias there, while the 167 load and dense wires still pass through to the hub beside about 139 wires between the hub and the stage. On M4 and M6 alone those 306 wires fill 93% of the tracks, the case of R7, before the stage's own clock, scan and pin access.
+     - The region's rows keep M6 and most of M4 free, the stream pins stand two tracks apart so that none lies beyond the channel, and the top's global and detailed routes prove the mouth.
+     - the top's global-route overflow and ``groute_west_channel`` report, the detailed route's violation count, ``routing`` of the top's whole sign-off run
+   * - R28
+     - medium
+     - The 165 load and dense input nets run about 120 um of M4 from the pin to their stage at the hub's west edge. A ``BUFx2`` outside drives their 24 fF in about 140 ps with a transition near the kit's slew limit, and repair can only split them in rows beside the pins, which the result stage holds. Setup still closes with about 300 ps to spare.
+     - The plan states the wire length and pin load. Repair may place one repeater a net in the spill rows, and the slew check judges the rest.
+     - ``electrical`` and ``slack`` (setup) of the top's whole sign-off run
+   * - R29
+     - medium
+     - The load and dense stages now stand a few microns from the hub, but their branch shares only the clock pin with the hub's. At SS about 15 ps of OCV plus the flop's hold is left to buffers on each of the 165 crossing bits, and in ``shift`` on every scan hop between a port register and a hub register, where before 120 um of wire covered it.
+     - Hold repair on the crossings, counted in the tree stage's hold buffers. Clocking those two stages from the hub's branch, which would leave about 25 ps of OCV a side and close hold without buffers, was not tried.
+     - the tree stage's hold buffer count, ``slack`` (hold) in ``func`` and ``shift`` of the top's whole sign-off run
+   * - R30
+     - medium
+     - The post-route balance moves each of the port branch's roots alone. An early branch, such as the 177.6 ps of commit 48984b1, would take about nine delay buffers at every root, back in the channel's mouth where legalization spread them before, and two late roots would each cut their own chain.
+     - Open. The balance takes out a late root's own delay buffers first, and the shared chain beside the clock pin is not yet moved by it. On the routed top of the trial (commit dfb1b77) the two result stage roots were late (631.4 and 642.7 ps against a mean of 596.2) and each lost its own buffers.
+     - the post-route repair's alignment lines, ``clocks`` (port skew) of the top's whole sign-off run
+   * - R31
+     - low
+     - The plan and the interface still placed every stage beside its pins and had every port keep only a few microns of wire.
+     - Reworded for the result stage alone.
+     - *Specification of the feature-propagation interpolation unit*, section Top port budgets, and *Interface of the feature-propagation interpolation unit*
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.

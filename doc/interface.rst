@@ -93,7 +93,7 @@ Port                  Direction  Width
 
 Every ready and every valid output is driven from a register, gated low while its domain is in reset (see Resets).
 
-Each stream passes through a register stage of two entries beside its pins, which takes a transfer in every cycle. A stream input drives only the registers of its stage, and a stream output is driven only from them. The stage adds one cycle of latency in the direction of its stream. A load beat or a dense point enters the logic behind the stage on the edge after its transfer, and a result beat is presented on ``m_result`` on the edge after the logic has formed it.
+Each stream passes through a register stage of two entries, which takes a transfer in every cycle. A stream input drives only the registers of its stage, and a stream output is driven only from them. The stage adds one cycle of latency in the direction of its stream. A load beat or a dense point enters the logic behind the stage on the edge after its transfer, and a result beat is presented on ``m_result`` on the edge after the logic has formed it.
 
 Tile protocol
 -------------
