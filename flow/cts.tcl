@@ -53,9 +53,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none \
   {*}[expr {[llength $cts_nets] > 0 ? [list -clk_nets [join $cts_nets " "]] : {}}]
 
-# The clock wires are routed on M4 to M6 but extract closer to the platform's
-# estimate, which every later step uses.
+# The clock wires are routed on M4 to M6. A partition's leaves are short and
+# extract closer to the platform's estimate, which its later steps use. The
+# top's trunk and branches run hundreds of microns on M5: at the platform's
+# 51 ohm/um its branch balance read the gated branches about 100 ps later than
+# the routed tree of release 1.0 did, so the top keeps M5's wire for the clock.
 source $platform_dir/setRC.tcl
+if {[llength $partitions] > 0} {
+  set_wire_rc -clock -layer M5
+}
 
 # Each macro clock pin joins the register leaf net whose driver lies nearest to it.
 proc leaf_nets {root_net} {
