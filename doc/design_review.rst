@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, finding R22 from the whole sign-off run of the top of commit dd1d412, findings R23 to R26 from a review of the stages' enable muxes, and findings R27 to R31 from a review of the result stage's region and the port branch's shared delay, each given only the requirements, the interface and the plan, with nothing run. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, finding R22 from the whole sign-off run of the top of commit dd1d412, findings R23 to R26 from a review of the stages' enable muxes, findings R27 to R31 from a review of the result stage's region and the port branch's shared delay, each given only the requirements, the interface and the plan, with nothing run, and finding R32 from the whole sign-off run of the top of commit af5322f. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
 
 .. list-table::
    :header-rows: 1
@@ -167,5 +167,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - The plan and the interface still placed every stage beside its pins and had every port keep only a few microns of wire.
      - Reworded for the result stage alone.
      - *Specification of the feature-propagation interpolation unit*, section Top port budgets, and *Interface of the feature-propagation interpolation unit*
+   * - R32
+     - medium
+     - The plan leaves the load and dense stages to the placer at the hub's west edge. The placer put some of the load stage's spare entry into the west channel, where no rows stand, and legalization moved them to the channel's two ends: ``u_load_port.u_buffer.spare_data[15]`` at 6.5, 2.7 um in the south margin, others in the north margin, up to 90 um from the stage's pins at 92 to 103 um north. Their leaves gave 176.5 ps of clock slew at TT on 8 pins (60 at most) and 57.4 ps of port skew at SS on 11 port registers (46.85 at most).
+     - Open. The stages' cells that global placement leaves in the channel outside the region's rows are to be kept at the hub's west edge, beside the rows nearest their pins, before legalization.
+     - Whole sign-off run of the top of commit af5322f (*Closure of the top*, section Clock wire resistance in the top's tree stage)
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.
