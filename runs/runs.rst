@@ -55,6 +55,8 @@ top, trial 2, delay        fpi_top     global route   not run   n/a       n/a   
 top, trial 3, 40 um laid   fpi_top     gplace failed  n/a       n/a       n/a      n/a       n/a      n/a         top_closure.rst
 top, trial 4, rows 50.8    fpi_top     global route   not run   n/a       n/a      38,363    n/a      n/a         top_closure.rst
 top, trial 5, result laid  fpi_top     eco, round 1   -2.8      n/a       -57.2    0         0        n/a         top_closure.rst
+top, M5 clock wire         fpi_top     sign-off       -8.8      -13.2     -5.9     0         0        6,440.2     top_closure.rst
+top, trial 8, ready free   fpi_top     eco, round 1   -13.0     n/a       -26.6    0         n/a      n/a         top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.

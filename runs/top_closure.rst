@@ -302,4 +302,65 @@ Post-route repair, round 1, SS after routing   -51.5 ps (151)    -2.8 ps (5)
 Same, worst hold after routing, FF             -48.2 ps (44)     -57.2 ps (13)
 =============================================  ================  ================
 
-Endpoint counts are in brackets. The figures up to the post-route repair are the flow's own, on its estimates and its extraction with every corner loaded, which read the ``m_result_tready`` path far more kindly than sign-off did on the build (-35.1 ps before its repair against -271.1 ps signed off), so they compare the two tops but do not predict sign-off. The worst path on the global route's estimate is no longer ``m_result_tready`` but ``u_result_port.beat_ready`` into the gather entries' clock gate enables in the hub (-134.9 ps), a register that now stands in the mouth and crosses the channel. The incremental route of round 1 left 839 violations and the block was routed again from the start, as on the build. The full route left no violation, and on the flow's extraction after it setup read -2.8 ps at SS on 5 endpoints, where the build read -51.5 ps on 151 at the same point. The second round was running when this record was written, so the trial has no final stage and no sign-off run, and the figures that sign-off judges (setup and hold on the extracted layout, port skew, clock slew, the flat insertion delay) are not known for it. Its build is kept outside the repository.
+Endpoint counts are in brackets. The figures up to the post-route repair are the flow's own, on its estimates and its extraction with every corner loaded, which read the ``m_result_tready`` path far more kindly than sign-off did on the build (-35.1 ps before its repair against -271.1 ps signed off), so they compare the two tops but do not predict sign-off. The worst path on the global route's estimate is no longer ``m_result_tready`` but ``u_result_port.beat_ready`` into the gather entries' clock gate enables in the hub (-134.9 ps), a register that now stands in the mouth and crosses the channel. The incremental route of round 1 left 839 violations and the block was routed again from the start, as on the build. The full route left no violation, and on the flow's extraction after it setup read -2.8 ps at SS on 5 endpoints, where the build read -51.5 ps on 151 at the same point. The second round was stopped before it ended, when the machine that held the trial's build was replaced, so the trial has no final stage and no sign-off run of its own. Its sources, with the change of the next section, are those of the release 1.1 build.
+
+Clock wire resistance in the top's tree stage
+---------------------------------------------
+
+The flat insertion delay missed 595 ps on every routed top, and the tree stage's branch balance set its target near 650 ps (646.9 ps on trial 5). The balance runs on the placement estimate, which after the tree is built took the platform's clock wire of 51 ohm/um, the resistance of M2, while the top's trunk and branches are routed on M5 (19 ohm/um) for hundreds of microns. Timer sessions on the routed database of release 1.0 at SS, from scripts that are not in the repository, read:
+
+* the trunk buffers' inputs at 18, 53, 82, 113, 148, 178, 205 and 232 ps, then 87 ps of delay buffers ahead of the last trunk buffer, the search partition's clock pin at 346 ps against 284 ps without them, and the slices' pins at 411 to 415 ps behind about 151 ps (seven ``BUFx2``) of balance delay;
+* 2,058 clock delay buffers in the top;
+* with every delay buffer taken out, the top's registers at 338 to 669 ps: the 128 registers of ``u_accumulate.result_data`` at 532 to 669 ps, behind one leaf net that a repair buffer drove over 95 um, the gather entries at up to 583 ps and the rest at up to 549 ps; the search partition's sinks at about 518 to 553 ps and the slices' at 469 to 514 ps.
+
+On the tree database of trial 6, built like trial 5, the estimate with M5's resistance read the trunk's stages within about 5 ps of the routed top, where the platform's estimate read the gated branches about 100 ps later. Trial 6 also grouped the hub's clock gates by place (commit 0e0443f), which had lowered the target by 46 ps on an earlier placement: on trial 5's placement the target rose from 646.9 to 650.6 ps, so the groups stay out of the flow.
+
+Since commit af5322f the top's tree stage keeps M5's resistance for the clock after the tree is built (``flow/cts.tcl``); the partitions keep the platform's estimate, on which their short leaves were balanced. The release 1.1 build is the first top built so:
+
+=============================================  ================  ==================
+Figure                                         Trial 5           Release 1.1 build
+=============================================  ================  ==================
+Place stage setup, SS, ideal clocks            +20.2 ps          +20.2 ps
+Branch balance target, clk                     646.9 ps          542.1 ps
+Branch means after the balance                 not kept          532.4 to 551.8 ps
+Leaf balance target (90th percentile)          not kept          548.3 ps
+Clock delay buffers after the tree stage       not counted       998
+Hold buffers of the tree stage                 5,474             1,977
+Tree stage setup, SS, placement estimate       -0.0 ps           -55.4 ps (1)
+Global route overflow, wire                    0, 568,843 um     0, 557,973 um
+Global route stage setup, SS, estimate         -134.9 ps         -159.9 ps
+Detailed route                                 1,151 s, clean    2,159 s, clean
+Post-route repair, round 1, SS before          -103.8 ps (714)   -56.9 ps (708)
+Post-route repair, round 1, SS after routing   -2.8 ps (5)       -46.5 ps (52)
+Same, worst hold after routing, FF             -57.2 ps (13)     -68.0 ps (11)
+Post-route repair, round 2, SS after routing   not reached       -67.0 ps (10)
+Same, worst hold after routing, FF             not reached       -54.9 ps (4)
+Sign-off, setup at SS                          not reached       -8.8 ps (8)
+Sign-off, hold                                 not reached       -5.9 ps (2), SS shift
+Sign-off, port skew at SS, limit 46.85 ps      not reached       57.4 ps (11 of 491)
+Sign-off, clock slew at TT, limit 60 ps        not reached       176.5 ps (8 of 7,870)
+Sign-off, electrical                           not reached       every limit met
+=============================================  ================  ==================
+
+The tree stage's one miss is ``u_registers.counter[33]`` into ``s_axil_rdata[31]``, a read of the counters through 27 levels into an ``axil_clk`` register, which the balance now clocks at 534 ps instead of after ``clk``'s mean. On the global route's estimate the worst paths are, as on trial 5, from ``u_result_port.beat_ready``, which stands in the region, across the channel into the gather entries' clock gate enables in the hub.
+
+The post-route repair's figures are the flow's own, from one session with every corner loaded. Its worst paths in both rounds were reads of the counters into ``s_axil_rdata`` (setup at SS) and the same registers' hold at FF, which the flow cannot both repair. Sign-off, one corner a session, timed the worst of them, ``u_registers.counter[33]`` into ``s_axil_rdata[31]``, at +41.2 ps against the flow's -67.0 ps, and found no hold miss in ``func``. This fits the tool's known behaviour that in a session with several corners a divided clock takes the slow corner's latency up to its divider at the fast corner too, so that the flow sees hold misses into ``axil_clk`` registers that sign-off does not, and the hold buffers that it adds for them cost setup. Whether the repair of those paths in one session a corner would remove the miss was not tried.
+
+Post-route, the clock alignment read ``clk``'s mean at 543.3 ps at SS over 7,823 registers in round 1, against the balance's target of 542.1 ps on the estimate, and took one delay buffer out of the result stage's spare gate and two behind the clock multiplexer. In round 2 it read the mean at 517.3 ps, which the first round's repair had moved by resizing, and took out the port branch's two and the spare gate's last delay buffers.
+
+The whole sign-off run of the top of this build ends SIGNOFF OPEN with slack and clocks open and electrical passing:
+
+* setup at SS misses by 8.8 ps on 8 endpoints (13.2 ps in all): ``s_load_tdata[10]`` into the load stage's head entry, and ``u_gather.rotation[0]`` into slice 3's gather request entries by up to 1.5 ps;
+* hold in ``shift`` at SS misses by 5.9 ps on 2 endpoints, ``s_axil_arvalid`` into ``s_axil_rdata[28]`` and ``[29]``;
+* the port skew at SS is 57.4 ps on 11 of 491 port registers, and the clock slew at TT 176.5 ps on 8 register clock pins, all at the load stage's spare entry: ``u_load_port.u_buffer.spare_data[15]`` stands at 6.5, 2.7 um, in the south margin at the foot of the west channel, and others of its 130 registers stand in the north margin at the channel's head (13.4 to 22.9 um east, 191.7 um north) and across the hub up to 252.9 um east. The load stage's pins are on the west edge at 92 to 103 um north. The stage is left to the placer, which puts some of its registers into the channel, where no rows stand, and legalization moves them to the nearest free rows, at the channel's two ends. Their leaves are long, late and slow.
+
+The flat insertion delay was measured by ``scripts/clock_tree.tcl`` on the build's sign-off folders, flat at SS, which is the judged run of ``make check-clock-tree``, started by hand beside the build while the build's own checks waited for the tops' sign-off runs. ``clk`` reaches its sinks at 505.4 to 620.6 ps with 115.2 ps of skew (release 1.0: 580.0 to 783.9 ps, 203.8 ps), and ``axil_clk`` at 561.7 ps. The top's own registers lie at 505.4 to 620.6 ps, the search partition's sinks at 526.5 to 561.6 ps and the slices' at 525.8 to 574.5 ps. Of the 45 sinks over 595 ps, 17 are registers of ``u_accumulate.g_return[3]``, 12 the load stage's scattered spare entry, 11 of ``u_load.coord_xyz`` and 3 of the gather scheduler's queue count and ready. The other sinks lie within 89.6 ps of the earliest.
+
+The run's verdict is SIGNOFF FAIL: besides slack and clocks, which are open, ``electrical`` failed its pending item alone, since the build's ``signoff/pending`` still held the row of release 1.0 for it and nothing failed under it. The row is removed since. DRC was clean on the 156 of 780 windows that the run sampled, IR read 1.292%, the mutants check caught 28 of 30, and the cell area was 6,440.2 um2.
+
+The ECO top of the same build ends with the same clocks, and setup at SS misses by 20.2 ps on 13 endpoints (``u_slice0/wr_ready`` into ``u_load.wr_valid[0]``), with the ECO slices' views.
+
+Result stage's ready left to the placer (trial 8)
+-------------------------------------------------
+
+On the global route's estimate of the build the worst paths started at ``u_result_port.beat_ready``, which stood in the region at 40.8 um east, and crossed the channel into the gather scheduler's result handshake through 11 to 14 levels. Trial 8 (branch ``trial/beat-ready-free``, commits 91ad670 and 45e2bd6) leaves that register and the logic that feeds it out of the region, on the sources of the build. The placer put it in the hub at 142.8 um east. The place stage read +16.2 ps, the tree stage's balance target 531.3 ps with 1,914 hold buffers and -15.0 ps of setup on its estimate, and the global route no overflow with 558,128 um of wire and -123.4 ps on its estimate, the worst paths now ``s_load_tdata`` into the load stage. The first run of its post-route repair stopped because the clock alignment looks for a branch root above every register of the result stage (FLW-0041 on ``beat_ready``); with the alignment leaving the excluded register to the hub's tree, the repair ran again. Its first round's repair read -13.0 ps of setup at SS on 72 endpoints and -26.6 ps of hold at FF on 11 on the flow's estimate before routing; its later figures were not reached before this record was written. The sign-off of the build timed no ``beat_ready`` path among its misses, so the trial is not needed for them.
