@@ -242,35 +242,47 @@ puts "stream port region: $placed of [llength $insts] cells laid into $row_count
 set spill_east [expr {[$box xMax] + round($port_region_spill * [$block getDbUnitsPerMicron])}]
 set mouth_blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] $spill_east [$box yMax]]
 
-# margins of the west column
+# registers left in the margins of the west column
 # The rows of the south and north margins run under and over the west slices to
-# the die's west edge, and no pin but the clock's stands there. With the mouth
-# blocked and no rows in the channel, the stage's global placement put 17 of the
-# load stage's spare entry registers, 26 stream input buffers and 74 other cells
-# into those rows west of the hub, up to 90 um from the stream pins (build of
-# commit af5322f). Their clock leaves then missed the clock slew and port skew
-# limits. The margins are blocked from the die's west edge to the west slices'
-# east edge while that placement runs, so that the cells go to the hub's west
-# edge beside the channel; the rows stay free for the clock trunk and the
-# repair buffers after it.
-set core_box [$block getCoreArea]
+# the die's west edge. With the mouth blocked and no rows in the channel, the
+# stage's global placement put 17 registers of the load stage's spare entry into
+# those rows, up to 90 um from the stream pins (build of commit af5322f), and
+# their clock leaves missed the clock slew and port skew limits. Blocking the
+# margins while the placement ran sent the stream input buffers into the
+# mouth's spill rows instead, and the global route then took s_load_tvalid
+# round the north margin (trial 9). So only the registers and clock gates that
+# the placement leaves in those margins are moved, to the west slices' east
+# edge at the channel's centre, for legalization to put them into the hub's
+# rows beside the channel.
 set west_column_east [expr {max([[[$block findInst u_slice0] getBBox] xMax], [[[$block findInst u_slice2] getBBox] xMax])}]
 set south_column_y [expr {min([[[$block findInst u_slice0] getBBox] yMin], [[[$block findInst u_slice2] getBBox] yMin])}]
 set north_column_y [expr {max([[[$block findInst u_slice0] getBBox] yMax], [[[$block findInst u_slice2] getBBox] yMax])}]
-set margin_blockages [list \
-  [odb::dbBlockage_create $block [$core_box xMin] [$core_box yMin] $west_column_east $south_column_y] \
-  [odb::dbBlockage_create $block [$core_box xMin] $north_column_y $west_column_east [$core_box yMax]]]
+set channel_centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+proc port_region_margin_registers {} {
+  global block west_column_east south_column_y north_column_y channel_centre_y
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $west_column_east && ($y < $south_column_y || $y >= $north_column_y)} {
+      $inst setLocation $west_column_east $channel_centre_y
+      incr moved
+    }
+  }
+  puts "stream port region: $moved registers and clock gates moved from the west column's margins to the hub's west edge"
+}
 
 proc port_region_release {args} {
-  global mouth_blockage margin_blockages port_region
+  global mouth_blockage port_region
   trace remove execution global_placement leave port_region_release
   odb::dbBlockage_destroy $mouth_blockage
-  foreach blockage $margin_blockages {
-    odb::dbBlockage_destroy $blockage
-  }
   foreach inst [$port_region getRegionInsts] {
     $inst setPlacementStatus PLACED
   }
-  puts "stream port region: the mouth's and the west margins' rows and the members freed after global placement"
+  puts "stream port region: the mouth's rows and the members freed after global placement"
+  port_region_margin_registers
 }
 trace add execution global_placement leave port_region_release
