@@ -169,8 +169,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - *Specification of the feature-propagation interpolation unit*, section Top port budgets, and *Interface of the feature-propagation interpolation unit*
    * - R32
      - medium
-     - The plan leaves the load and dense stages to the placer at the hub's west edge. The placer put some of the load stage's spare entry into the west channel, where no rows stand, and legalization moved them to the channel's two ends: ``u_load_port.u_buffer.spare_data[15]`` at 6.5, 2.7 um in the south margin, others in the north margin, up to 90 um from the stage's pins at 92 to 103 um north. Their leaves gave 176.5 ps of clock slew at TT on 8 pins (60 at most) and 57.4 ps of port skew at SS on 11 port registers (46.85 at most).
-     - Open. The stages' cells that global placement leaves in the channel outside the region's rows are to be kept at the hub's west edge, beside the rows nearest their pins, before legalization.
+     - The plan leaves the load and dense stages to the placer at the hub's west edge. With the channel's mouth blocked and no rows in the channel, the top's global placement put 17 registers of the load stage's spare entry into the rows of the south and north margins under and over the west slices, with 26 stream input buffers and 74 other cells (read from the placement stage's databases of the build of commit af5322f): ``u_load_port.u_buffer.spare_data[15]`` at 6.5, 2.7 um in the south margin after legalization, others in the north margin, up to 90 um from the stage's pins at 92 to 103 um north. Their leaves gave 176.5 ps of clock slew at TT on 8 pins (60 at most) and 57.4 ps of port skew at SS on 11 port registers (46.85 at most).
+     - The registers and clock gates that the placement stage's global placement leaves in the margins west of the hub are moved to the west slices' east edge at the channel's centre before legalization (commit 3c17aec). Blocking those margins while the placement ran (commit 4a4eeeb, trial 9) sent the stream input buffers into the mouth's spill rows, and the global route took ``s_load_tvalid`` round the north margin, so that was undone. Open until a build of the fix is signed off.
      - Whole sign-off run of the top of commit af5322f (*Closure of the top*, section Clock wire resistance in the top's tree stage)
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.
