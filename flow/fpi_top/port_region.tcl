@@ -251,28 +251,30 @@ set mouth_blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] $spill
 # margins while the placement ran sent the stream input buffers into the
 # mouth's spill rows instead, and the global route then took s_load_tvalid
 # round the north margin (trial 9). So only the registers and clock gates that
-# the placement leaves in those margins are moved, to the west slices' east
-# edge at the channel's centre, for legalization to put them into the hub's
-# rows beside the channel.
+# the placement leaves west of the hub outside the channel, in the margins or
+# over the west slices, are moved, to the west slices' east edge at the
+# channel's centre, for legalization to put them into the hub's rows beside
+# the channel. An eighteenth register of the spare entry stood over the south
+# slice at 8.2 um north, and legalization put it into the south margin.
 set west_column_east [expr {max([[[$block findInst u_slice0] getBBox] xMax], [[[$block findInst u_slice2] getBBox] xMax])}]
-set south_column_y [expr {min([[[$block findInst u_slice0] getBBox] yMin], [[[$block findInst u_slice2] getBBox] yMin])}]
-set north_column_y [expr {max([[[$block findInst u_slice0] getBBox] yMax], [[[$block findInst u_slice2] getBBox] yMax])}]
+set channel_south_y [[[$block findInst u_slice2] getBBox] yMax]
+set channel_north_y [[[$block findInst u_slice0] getBBox] yMin]
 set channel_centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
 proc port_region_margin_registers {} {
-  global block west_column_east south_column_y north_column_y channel_centre_y
+  global block west_column_east channel_south_y channel_north_y channel_centre_y
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$x < $west_column_east && ($y < $south_column_y || $y >= $north_column_y)} {
+    if {$x < $west_column_east && ($y < $channel_south_y || $y >= $channel_north_y)} {
       $inst setLocation $west_column_east $channel_centre_y
       incr moved
     }
   }
-  puts "stream port region: $moved registers and clock gates moved from the west column's margins to the hub's west edge"
+  puts "stream port region: $moved registers and clock gates moved from west of the hub outside the channel to the hub's west edge"
 }
 
 proc port_region_release {args} {
