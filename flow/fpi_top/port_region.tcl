@@ -241,42 +241,6 @@ puts "stream port region: $placed of [llength $insts] cells laid into $row_count
 # (DPL-0005, a register over its neighbour).
 set spill_east [expr {[$box xMax] + round($port_region_spill * [$block getDbUnitsPerMicron])}]
 set mouth_blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] $spill_east [$box yMax]]
-
-# registers left in the margins of the west column
-# The rows of the south and north margins run under and over the west slices to
-# the die's west edge. With the mouth blocked and no rows in the channel, the
-# stage's global placement put 17 registers of the load stage's spare entry into
-# those rows, up to 90 um from the stream pins (build of commit af5322f), and
-# their clock leaves missed the clock slew and port skew limits. Blocking the
-# margins while the placement ran sent the stream input buffers into the
-# mouth's spill rows instead, and the global route then took s_load_tvalid
-# round the north margin (trial 9). So only the registers and clock gates that
-# the placement leaves west of the hub outside the channel, in the margins or
-# over the west slices, are moved, to the west slices' east edge at the
-# channel's centre, for legalization to put them into the hub's rows beside
-# the channel. An eighteenth register of the spare entry stood over the south
-# slice at 8.2 um north, and legalization put it into the south margin.
-set west_column_east [expr {max([[[$block findInst u_slice0] getBBox] xMax], [[[$block findInst u_slice2] getBBox] xMax])}]
-set channel_south_y [[[$block findInst u_slice2] getBBox] yMax]
-set channel_north_y [[[$block findInst u_slice0] getBBox] yMin]
-set channel_centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-proc port_region_margin_registers {} {
-  global block west_column_east channel_south_y channel_north_y channel_centre_y
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x < $west_column_east && ($y < $channel_south_y || $y >= $channel_north_y)} {
-      $inst setLocation $west_column_east $channel_centre_y
-      incr moved
-    }
-  }
-  puts "stream port region: $moved registers and clock gates moved from west of the hub outside the channel to the hub's west edge"
-}
-
 proc port_region_release {args} {
   global mouth_blockage port_region
   trace remove execution global_placement leave port_region_release
@@ -285,6 +249,5 @@ proc port_region_release {args} {
     $inst setPlacementStatus PLACED
   }
   puts "stream port region: the mouth's rows and the members freed after global placement"
-  port_region_margin_registers
 }
 trace add execution global_placement leave port_region_release
