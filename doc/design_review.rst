@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, finding R22 from the whole sign-off run of the top of commit dd1d412, findings R23 to R26 from a review of the stages' enable muxes, findings R27 to R31 from a review of the result stage's region and the port branch's shared delay, each given only the requirements, the interface and the plan, with nothing run, and finding R32 from the whole sign-off run of the top of commit af5322f. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a failing case that was worked through the plan step by step, and each was fixed in the plan before the RTL was written. A second reading of the plan and the requirements, with nothing run, gave findings R9 to R11. Finding R12 came from the four-state simulation of a netlist, findings R19 to R21 from the routed top of commit 48984b1 and its whole sign-off run, finding R22 from the whole sign-off run of the top of commit dd1d412, findings R23 to R26 from a review of the stages' enable muxes, findings R27 to R31 from a review of the result stage's region and the port branch's shared delay, each given only the requirements, the interface and the plan, with nothing run, and finding R32 from the whole sign-off run of the top of commit af5322f and the placement stage's databases of that build. Severity is high where the unit hangs, returns wrong data or misses a requirement, and medium where a margin or a corner case fails.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R32
      - medium
      - The plan leaves the load and dense stages to the placer at the hub's west edge. With the channel's mouth blocked and no rows in the channel, the top's global placement put 17 registers of the load stage's spare entry into the rows of the south and north margins under and over the west slices, with 26 stream input buffers and 74 other cells (read from the placement stage's databases of the build of commit af5322f): ``u_load_port.u_buffer.spare_data[15]`` at 6.5, 2.7 um in the south margin after legalization, others in the north margin, up to 90 um from the stage's pins at 92 to 103 um north. Their leaves gave 176.5 ps of clock slew at TT on 8 pins (60 at most) and 57.4 ps of port skew at SS on 11 port registers (46.85 at most).
-     - The registers and clock gates that the placement stage's global placement leaves in the margins west of the hub are moved to the west slices' east edge at the channel's centre before legalization (commit 3c17aec). Blocking those margins while the placement ran (commit 4a4eeeb, trial 9) sent the stream input buffers into the mouth's spill rows, and the global route took ``s_load_tvalid`` round the north margin, so that was undone. Open until a build of the fix is signed off.
+     - Open. Blocking those margins while the placement stage's global placement ran (commit 4a4eeeb, trial 9) sent the stream input buffers into the mouth's spill rows, and the global route took ``s_load_tvalid`` round the north margin. Moving the registers and clock gates that the global placement leaves west of the hub outside the channel to the west slices' east edge before legalization (branch ``trial/r32-hub-edge``, commit 9989819, trials 10 and 11) cleared the margins, but the post-route repair then rebuffered the stream input nets across the channel's mouth and their routes broke, so the flow keeps the placement of commit af5322f.
      - Whole sign-off run of the top of commit af5322f (*Closure of the top*, section Clock wire resistance in the top's tree stage)
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.
