@@ -59,7 +59,7 @@ top, M5 clock wire         fpi_top     sign-off       -8.8      -13.2     -5.9  
 top, trial 8, ready free   fpi_top     eco, round 1   -13.0     n/a       -26.6    0         n/a      n/a         top_closure.rst
 top, trial 9, margins      fpi_top     global route   -649.9    -141,502  n/a      0         n/a      n/a         top_closure.rst
 top, trial 10, hub edge    fpi_top     eco, round 1   -96.1     n/a       -92.9    0         1,541    n/a         top_closure.rst
-top, trial 11, + ready     fpi_top     eco            -379.1    n/a       -30.4    0         0        n/a         top_closure.rst
+top, trial 11, + ready     fpi_top     sign-off       -379.9    -8,261    -18.8    0         n/a      n/a         top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.
