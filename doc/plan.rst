@@ -222,7 +222,7 @@ stream outputs and ``axil_phase``       out, ``clk``              470 ps    439 
 ``scan_in``, ``scan_out``               in and out, shift         5,000 ps  4,972 ps of 10 ns
 ======================================  ========================  ========  ====================
 
-Each stream has a register stage of its own at its pins (``u_load_port``, ``u_dense_port`` and ``u_result_port``, see *Interface of the feature-propagation interpolation unit*). Every stream input ends in a register of its stage, and every stream output leaves a register of its stage or the ports-enable register. A clock gate is clocked ahead of the registers behind it, so an enable that comes from a port, such as ``m_result_tready`` into the result stage's pop or ``s_load_tvalid`` into the load stage's push, had only about 100 ps of its budget left at the gate, where a register at the mean clock arrival has the whole of it (*Design review*, findings R22 and R23). The stages' entries therefore load whenever they are free, not only on a push, and the valid flags alone follow the port's valid. The load and dense stages' gates then take their enables from the stages' own registers and the hub's ready, and only the result stage's head, which must hold while ``m_result_tready`` is low, is held by enable muxes instead of a gate. The result stage stands in a placement region of its own in the mouth of the west channel, from the west margin 40 um into the channel, with 10.8 um of rows beyond it for the buffers that repair adds. East of that the channel holds no cells. Its 855 cells (282 registers and clock gates, with the buffers on the result ports' nets) are laid into the region's rows in the order of a first global placement and held while the placement stage places the rest, since the global placer keeps no region without a group and stops on one with a group. The load and dense stages, whose inputs have 380 and 420 ps of external delay and so the most time left inside, are left to the placer, which puts them at the hub's west edge. With the mouth blocked and no rows in the channel, the placer puts part of the load stage's spare entry into the rows of the south and north margins under and over the west slices, up to 90 um from the stream pins, where their clock leaves miss the clock slew and port skew limits (*Design review*, finding R32, open). Blocking those margins sent the stream input buffers into the mouth's spill rows, where the global route took their port nets round the north margin, and moving the registers to the hub's west edge before legalization cleared the margins but broke the stream input nets in the post-route repair (*Closure of the top*, trials 9 to 11). With all three stages laid into the region (1,726 cells, 316 um2), the stages and their hold buffers took the tracks around the channel's mouth, and the top's global route overflowed at every length tried, from 40 to 90 um; with the result stage alone it routes without overflow (*Design review*, finding R19, and *Closure of the top: clock trunk, port stages, scan and grids*, sections on the trials of the port region and the result stage alone in it). A result port keeps only the wire of a few microns between its pin and the stage, and the hub crosses the channel to the stage from register to register in a full period. A result output needs about 55 ps from its register and 40 ps for its buffer and the 10 fF load, inside 439 ps, and ``m_result_tready`` reaches the head's 138 enable muxes in about 150 ps of its 489 ps. The load and dense inputs run about 120 um of M4 across the rowless channel to their stages at the hub's west edge, about 24 fF a pin. A ``BUFx2`` outside drives that in about 140 ps with a transition near the slew limit, which still leaves about 330 ps of the dense input's 489 ps, and more of the load input's 529 ps, for the stage's own logic (*Design review*, finding R28). The result stage holds about 280 registers and clock gates, and its 855 cells fit the region's 388 um2 with room for the tree's buffers and the hold buffers of its crossings.
+Each stream has a register stage of its own at its pins (``u_load_port``, ``u_dense_port`` and ``u_result_port``, see *Interface of the feature-propagation interpolation unit*). Every stream input ends in a register of its stage, and every stream output leaves a register of its stage or the ports-enable register. A clock gate is clocked ahead of the registers behind it, so an enable that comes from a port, such as ``m_result_tready`` into the result stage's pop or ``s_load_tvalid`` into the load stage's push, had only about 100 ps of its budget left at the gate, where a register at the mean clock arrival has the whole of it (*Design review*, findings R22 and R23). The stages' entries therefore load whenever they are free, not only on a push, and the valid flags alone follow the port's valid. The load and dense stages' gates then take their enables from the stages' own registers and the hub's ready, and only the result stage's head, which must hold while ``m_result_tready`` is low, is held by enable muxes instead of a gate. The result stage stands in a placement region of its own in the mouth of the west channel, from the west margin 40 um into the channel, with 10.8 um of rows beyond it for the buffers that repair adds. East of that the channel holds no cells. Its 855 cells (282 registers and clock gates, with the buffers on the result ports' nets) are laid into the region's rows in the order of a first global placement and held while the placement stage places the rest, since the global placer keeps no region without a group and stops on one with a group. The load and dense stages, whose inputs have 380 and 420 ps of external delay and so the most time left inside, are left to the placer, which puts them at the hub's west edge. With the mouth blocked and no rows in the channel, the placer puts part of the load stage's spare entry into the rows of the south and north margins under and over the west slices, up to 90 um from the stream pins, where their clock leaves miss the clock slew and port skew limits (*Design review*, finding R32, open). Blocking those margins sent the stream input buffers into the mouth's spill rows, where the global route took their port nets round the north margin, and moving the registers to the hub's west edge before legalization cleared the margins but broke the stream input nets in the post-route repair. Moving every cell out of the margins lengthened the stream port nets across the mouth, where the global route detoured them, since on the build the margins' cells took about 40 of those nets out of the mouth on the vertical layers (*Closure of the top*, trials 9 to 13). With all three stages laid into the region (1,726 cells, 316 um2), the stages and their hold buffers took the tracks around the channel's mouth, and the top's global route overflowed at every length tried, from 40 to 90 um; with the result stage alone it routes without overflow (*Design review*, finding R19, and *Closure of the top: clock trunk, port stages, scan and grids*, sections on the trials of the port region and the result stage alone in it). A result port keeps only the wire of a few microns between its pin and the stage, and the hub crosses the channel to the stage from register to register in a full period. A result output needs about 55 ps from its register and 40 ps for its buffer and the 10 fF load, inside 439 ps, and ``m_result_tready`` reaches the head's 138 enable muxes in about 150 ps of its 489 ps. The load and dense inputs run about 120 um of M4 across the rowless channel to their stages at the hub's west edge, about 24 fF a pin. A ``BUFx2`` outside drives that in about 140 ps with a transition near the slew limit, which still leaves about 330 ps of the dense input's 489 ps, and more of the load input's 529 ps, for the stage's own logic (*Design review*, finding R28). The result stage holds about 280 registers and clock gates, and its 855 cells fit the region's 388 um2 with room for the tree's buffers and the hold buffers of its crossings.
 
 The channel carries about as many wires as the ports did (about 310 with the handshakes). Beside the region the 167 load and dense wires pass the result stage's rows, whose rails and supply vias take M2 and part of M4 there (*Design review*, finding R27). The pins, their layers and their spread are unchanged.
 

@@ -60,6 +60,10 @@ top, trial 8, ready free   fpi_top     eco, round 1   -13.0     n/a       -26.6 
 top, trial 9, margins      fpi_top     global route   -649.9    -141,502  n/a      0         n/a      n/a         top_closure.rst
 top, trial 10, hub edge    fpi_top     eco, round 1   -96.1     n/a       -92.9    0         1,541    n/a         top_closure.rst
 top, trial 11, + ready     fpi_top     sign-off       -379.9    -8,261    -18.8    0         n/a      n/a         top_closure.rst
+top, trial 12a, spill      fpi_top     global route   -1,039.0  -71,526   n/a      0         n/a      n/a         top_closure.rst
+top, trial 12b, all moved  fpi_top     global route   -343.9    -10,438   n/a      0         n/a      n/a         top_closure.rst
+top, trial 12c, + region   fpi_top     eco, round 1   -269.6    n/a       -87.4    0         0        n/a         top_closure.rst
+top, trial 13, spread      fpi_top     eco, round 1   -19.1     n/a       -63.8    0         0        n/a         top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.
