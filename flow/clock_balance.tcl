@@ -15,6 +15,223 @@ foreach name {clock_branch_roots clock_balance_masters clock_mux_outputs clock_l
   }
 }
 
+# leaves behind the clock-net repair's buffers
+# repair_clock_nets cuts a clock net that is longer than its limit with a buffer
+# named wire*, and on a leaf net that buffer then drives the registers from where
+# the wire was cut. On the top of commit af5322f three such buffers in the hub
+# drove 19 of the load stage's spare registers in the south and north margins,
+# up to 120 um away: 176.5 ps of clock slew at TT on 7 of them, and clock
+# arrivals about 100 ps after clk's mean at SS, which were the port skew miss
+# and, through the hold repair at the stream inputs, the setup miss of
+# s_load_tdata[10]. The leaves are moved and split by the names of the tree
+# builder's cells (clock_leaves.tcl), which leaves these buffers out. Here the
+# sinks of each such buffer are parted at their widest gap along their longer
+# side until each part reaches at most clock_leaf_reach from its centre; the
+# buffer takes the first part at that part's centre, and a copy of it on the
+# same input net takes each other part, so no stage is added.
+proc clock_pin_sinks {inst} {
+  set sinks [leaf_sinks $inst]
+  foreach sink $sinks {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $sink 2]]]
+    set master [[$iterm getInst] getMaster]
+    if {!([regexp {^(DFF|SDF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")
+        && !([string match {fakeram*} [$master getName]] && [[$iterm getMTerm] getName] eq "clk")} {
+      return {}
+    }
+  }
+  return $sinks
+}
+
+proc sink_parts {sinks reach_limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $sinks])}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $sinks])}]
+  set reach 0.0
+  foreach sink $sinks {
+    set reach [expr {max($reach, abs([lindex $sink 0] - $centre_x) + abs([lindex $sink 1] - $centre_y))}]
+  }
+  if {[llength $sinks] < 2 || $reach <= $reach_limit * $dbu} {
+    return [list $sinks]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [sink_parts [lrange $sinks 0 [expr {$cut - 1}]] $reach_limit] [sink_parts [lrange $sinks $cut end] $reach_limit]]
+}
+
+# The part far from the cut, with its own driver, still stands behind every level
+# of its branch's tree: on the same top the spare registers in the margins were
+# clocked about 100 ps after the other registers of their clock gate, behind five
+# levels of the tree and 120 um of wire. So each part's driver is fed from the
+# level of the tree above it whose feed gives its registers the mean arrival at
+# SS nearest that of the other registers behind the same clock gate or root.
+proc clock_pin_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {BUF*} $master] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend pins {*}[clock_pin_loads [[$inst findITerm Y] getNet]]
+    } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# the nets above a driver, nearest first, up to the output of its clock gate or root
+proc feed_candidates {driver} {
+  set nets {}
+  set net [[$driver findITerm A] getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set upper [driver_of_net $net]
+    if {$upper eq "NULL" || ![string match {BUF*} [[$upper getMaster] getName]]
+        || [$upper getName] in $::clock_branch_roots || ![string match {clkbuf_*} [$upper getName]]} {
+      break
+    }
+    set net [[$upper findITerm A] getNet]
+  }
+  return $nets
+}
+
+# A feed whose wire gives the driver's input more slew than this at SS is not
+# taken: from three levels up, the north margin's leaf read 237 ps there. Each
+# level is tried alone and through a repeater halfway along the feed, which the
+# north margin's leaf needed at every level.
+set clock_feed_slew 150
+set clock_feed_count 0
+
+proc feed_part {driver part_pins} {
+  set block [ord::get_db_block]
+  set candidates [feed_candidates $driver]
+  set top [lindex $candidates end]
+  set others [lmap pin [clock_pin_loads $top] {expr {$pin in $part_pins ? [continue] : $pin}}]
+  if {[llength $others] == 0} {
+    return
+  }
+  estimate_parasitics -placement
+  set reference [mean_arrival $others]
+  set input [$driver findITerm A]
+  set name clock_feed_[incr ::clock_feed_count]
+  set repeater [odb::dbInst_create $block [$driver getMaster] $name]
+  set repeater_net [odb::dbNet_create $block ${name}_net]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm Y] connect $repeater_net
+  lassign [$driver getLocation] driver_x driver_y
+  set best {}
+  set best_error ""
+  set line {}
+  foreach net $candidates {
+    foreach through {0 1} {
+      if {$through} {
+        lassign [[driver_of_net $net] getLocation] from_x from_y
+        $repeater setLocation [expr {($from_x + $driver_x) / 2}] [expr {($from_y + $driver_y) / 2}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        $input connect $repeater_net
+      } else {
+        [$repeater findITerm A] disconnect
+        $input connect $net
+      }
+      estimate_parasitics -placement
+      set arrival [mean_arrival $part_pins]
+      set slew [get_property [get_pins [$driver getName]/A] slew_max]
+      if {$through} {
+        set slew [expr {max($slew, [get_property [get_pins $name/A] slew_max])}]
+      }
+      lappend line [format "%d%s:%.1f/%.0f" [lsearch $candidates $net] [expr {$through ? "r" : ""}] $arrival $slew]
+      if {$slew > $::clock_feed_slew && !($net eq [lindex $candidates 0] && !$through)} {
+        continue
+      }
+      if {$best_error eq "" || abs($arrival - $reference) < $best_error} {
+        set best [list $net $through [$repeater getLocation]]
+        set best_error [expr {abs($arrival - $reference)}]
+      }
+    }
+  }
+  lassign $best net through location
+  if {$through} {
+    $repeater setLocation {*}$location
+    [$repeater findITerm A] connect $net
+    $input connect $repeater_net
+  } else {
+    $input connect $net
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+  }
+  puts [format "clock leaf %s: %d registers, the gate's others at %.1f ps, fed %d levels up%s (level, r for a repeater: arrival/input slew %s ps)" \
+    [$driver getName] [llength $part_pins] $reference [lsearch $candidates $net] [expr {$through ? " through $name" : ""}] [join $line " "]]
+}
+
+set wire_leaf_count 0
+set wire_leaf_parts 0
+set wire_leaf_names 0
+set wire_leaf_drivers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {wire*} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks [clock_pin_sinks $inst]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set parts [sink_parts $sinks $clock_leaf_reach]
+  move_to_centre $inst [lindex $parts 0]
+  lappend wire_leaf_drivers $inst
+  foreach part [lrange $parts 1 end] {
+    clone_leaf_driver $inst $part wire_leaf_names
+    lappend wire_leaf_drivers [driver_of_net [[sta::sta_to_db_pin [get_pins [lindex $part 0 2]]] getNet]]
+    incr wire_leaf_parts
+  }
+  incr wire_leaf_count
+  puts [format "clock leaf behind %s: %d sinks in %d parts" [$inst getName] [llength $sinks] [llength $parts]]
+}
+puts "clock leaves behind the clock-net repair's buffers: $wire_leaf_count, $wire_leaf_parts copies added"
+if {$wire_leaf_count > 0} {
+  detailed_placement
+  foreach driver $wire_leaf_drivers {
+    feed_part $driver [clock_pin_loads [[$driver findITerm Y] getNet]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach driver $wire_leaf_drivers {
+    set loads [clock_pin_loads [[$driver findITerm Y] getNet]]
+    puts [format "clock leaf %s at SS: input slew %.1f ps, registers at %.1f ps" [$driver getName] \
+      [get_property [get_pins [$driver getName]/A] slew_max] [mean_arrival $loads]]
+  }
+  for {set i 1} {$i <= $clock_feed_count} {incr i} {
+    if {[[ord::get_db_block] findInst clock_feed_$i] ne "NULL"} {
+      puts [format "clock feed repeater clock_feed_%d at SS: input slew %.1f ps" $i [get_property [get_pins clock_feed_$i/A] slew_max]]
+    }
+  }
+}
+
 # gated branches
 # The tree builder balances the branches behind clock gates coarsely. A gate
 # whose registers are clocked well ahead of the latest branch gets delay
