@@ -79,7 +79,7 @@ route-%: groute-%
 # A round that leaves router violations writes its block unrouted, and a new
 # session routes it from the start.
 eco-%: route-%
-	$(call run_stage,$*,eco,$(BUILD)/$*/5_2_eco.odb,$(call STAMP,$*,route) flow/eco.tcl $(wildcard flow/$*/eco.tcl) flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),\
+	$(call run_stage,$*,eco,$(BUILD)/$*/5_2_eco.odb,$(call STAMP,$*,route) flow/eco.tcl $(wildcard flow/$*/eco.tcl flow/$*/clock_arrivals.tcl flow/$*/shift_hold.tcl) flow/checks.tcl flow/report.tcl $(call SDC,$*) $(call SETUP,$*),\
 	  ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && \
 	  for round in 1 2; do \
 	    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \

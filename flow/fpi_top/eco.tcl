@@ -279,3 +279,53 @@ if {[dict exists $latencies axil_clk]} {
     }
   }
 }
+
+# hold of mode shift
+# The repair below reads mode func's constraints, where the AXI4-Lite inputs
+# count from axil_clk. In shift they count from clk's mean and their registers
+# are clocked through the multiplexer's test input, and the top of commit
+# af5322f missed hold there by 5.9 ps at SS at sign-off (s_axil_arvalid into
+# s_axil_rdata[28] and [29]) after this alignment. A session of mode shift at SS
+# lists the endpoints that miss, and each gets delay buffers at its pin for the
+# hold margin, as many as its setup slack in mode func at SS, read in a session
+# of that corner alone, leaves room for. Those sessions read the block as
+# aligned above, with this round's extraction: the few nets that the alignment
+# made have none.
+set shift_file $report_dir/shift_hold_$round.tcl
+set shift_database $build_dir/5_2_eco_shift_$round.odb
+write_db $shift_database
+set ::env(SHIFT_DATABASE) $shift_database
+set ::env(SHIFT_SPEF) $source_spef
+set ::env(SHIFT_FILE) $shift_file
+exec openroad -threads 4 -no_init -exit $flow_dir/fpi_top/shift_hold.tcl >& $report_dir/shift_hold_$round.log
+source $shift_file
+set shift_misses $slacks
+set setup_slacks [dict create]
+if {[dict size $shift_misses] > 0} {
+  set ::env(SHIFT_ENDPOINTS) [dict keys $shift_misses]
+  exec openroad -threads 4 -no_init -exit $flow_dir/fpi_top/shift_hold.tcl >& $report_dir/shift_hold_func_$round.log
+  unset ::env(SHIFT_ENDPOINTS)
+  source $shift_file
+  set setup_slacks $slacks
+}
+file delete $shift_database
+set shift_hold_count 0
+dict for {name slack} $shift_misses {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set setup_slack [dict get $setup_slacks $name]
+  set wanted [expr {int(ceil(($hold_margin - $slack) / double($delay_buffer_ps)))}]
+  set room [expr {int(floor(($setup_slack - $hold_margin) / double($delay_buffer_ps)))}]
+  set count [expr {max(0, min($wanted, $room))}]
+  if {$count > 0} {
+    lassign [[$iterm getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer_name shift_hold_${round}_[incr shift_hold_count]
+      insert_buffer -buffer_cell $delay_buffer_cell -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    }
+  }
+  puts [format "shift hold: %-48s %6.1f ps in shift, setup %6.1f ps in func, %d of %d delay buffers added" $name $slack $setup_slack $count $wanted]
+}
