@@ -258,7 +258,7 @@ hub                              the same buffer, then two buffers north     the
                                                                              tree each, the clock gates and the other registers
 ===============================  ==========================================  =================================================
 
-The stream ports' branch needs most of a branch's delay, since it leaves the clock pin first. Taken at each of its clock gates, that was 16 to 19 delay buffers a gate in the channel's mouth, where legalization spread one chain over 147 um and clocked the load stage's spare entry 80 ps late, which cost seven hold buffers on every ``s_load_tdata`` bit. The delay that all of the branch's gates and register groups share therefore goes in as one chain beside the clock pin, ahead of the branch's first buffer, before each gate takes the rest at its own clock pin. The tree is balanced on the registers and the SRAM clock pins, not on the partition pins. After the trees are built, each branch that is early against the latest one gets delay buffers at its root: a partition ahead of the buffer that drives its pin, counting its registers at the pin's latency plus the mean insertion delay of its timing view, a clock gate at its clock pin, and each group of ungated registers at its group root. ``axil_clk`` is balanced against ``clk`` at the multiplexer's output, so that the AXI4-Lite registers stand with the core registers that they exchange data with. The multiplexer's test input gets the divider's clock-to-output and output buffer in delay buffers, so that in ``shift``, where the multiplexer passes ``clk`` itself, those registers are clocked as in ``func``.
+The stream ports' branch needs most of a branch's delay, since it leaves the clock pin first. Taken at each of its clock gates, that was 16 to 19 delay buffers a gate in the channel's mouth, where legalization spread one chain over 147 um and clocked the load stage's spare entry 80 ps late, which cost seven hold buffers on every ``s_load_tdata`` bit. The delay that all of the branch's gates and register groups share therefore goes in as one chain beside the clock pin, ahead of the branch's first buffer, before each gate takes the rest at its own clock pin. The tree is balanced on the registers and the SRAM clock pins, not on the partition pins. After the trees are built, each branch that is early against the latest one gets delay buffers at its root: a partition ahead of the buffer that drives its pin, counting its registers at the pin's latency plus the mean insertion delay of its timing view, a clock gate at its clock pin, and each group of ungated registers at its group root. ``axil_clk`` is balanced against ``clk`` at the multiplexer's output, so that the AXI4-Lite registers stand with the core registers that they exchange data with. The multiplexer's test input gets the divider's clock-to-output and output buffer in delay buffers, so that in ``shift``, where the multiplexer passes ``clk`` itself, those registers are clocked as in ``func``. Before the balance, each leaf that the tree stage's clock-net repair cut with a buffer of its own is parted into groups of registers at most 45 um from their centre, each group's buffer stands at its centre, and each is fed from the level of its gate's tree that gives its registers the gate's mean arrival, through a repeater where the feed is long; left alone, such a buffer drove the load stage's spare registers in the margins from the hub, 120 um away (*Design review*, finding R32).
 
 The branch balance works on the tree stage's placement estimate. At the top it takes the clock wire at M5's resistance, 19 ohm/um, since the trunk and the branches run for hundreds of microns on M5: at the platform's estimate of 51 ohm/um, the resistance of M2, the balance of release 1.0 read the gated branches about 100 ps later than its routed tree did and set its target near 650 ps, above the budget. That estimate on the routed top of commit 48984b1 left the port stages' registers 177.6 ps ahead of the mean and ``axil_clk``'s registers after it. After the detailed route, the first round of post-route repair therefore measures each port stage branch (the stages' ungated registers and each of their clock gates) and ``axil_clk``'s registers on the extraction at SS, and moves each to ``clk``'s mean: an early branch takes delay buffers at its root, and a late one loses delay buffers from the chain ahead of its root. The second round measures again (*Design review*, finding R20). Lock-up latches join the register group, and the divider's register takes no part in the leaf balance, since a single early sink on the hub's root net or the divider's made that net an early leaf, and the leaf balance delayed the whole hub by four buffers (finding R21). The tree builder puts the hub's 65 clock gates about 200 ps below the gates' root in three or four levels, which makes the gated branches the latest. Grouped by place, about eight to a group behind one buffer each driven from the gates' root, they lowered the balance's target by 46 ps in a trial on an earlier placement, but not on that of trial 5 (commit dfb1b77), where the target rose from 646.9 to 650.6 ps, so they are not in the flow.
 
