@@ -64,7 +64,7 @@ top, trial 12a, spill      fpi_top     global route   -1,039.0  -71,526   n/a   
 top, trial 12b, all moved  fpi_top     global route   -343.9    -10,438   n/a      0         n/a      n/a         top_closure.rst
 top, trial 12c, + region   fpi_top     eco, round 1   -269.6    n/a       -87.4    0         0        n/a         top_closure.rst
 top, trial 13, spread      fpi_top     eco, round 1   -19.1     n/a       -63.8    0         0        n/a         top_closure.rst
-top, trial 14, wire leaf   fpi_top     eco, round 1   -82.8     n/a       -99.8    0         n/a      n/a         top_closure.rst
+top, trial 14, wire leaf   fpi_top     eco, round 1   -38.9     n/a       -61.8    0         0        n/a         top_closure.rst
 top, trial 15, late leaf   fpi_top     global route   -160.8    -20,310   n/a      0         n/a      n/a         top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
