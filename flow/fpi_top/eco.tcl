@@ -329,3 +329,30 @@ dict for {name slack} $shift_misses {
   }
   puts [format "shift hold: %-48s %6.1f ps in shift, setup %6.1f ps in func, %d of %d delay buffers added" $name $slack $setup_slack $count $wanted]
 }
+
+# scan inputs routed again
+# On the tops of commits dd1d412 and 343bea0, the route after the repair stopped
+# with DRT-1231 (a pin without an access point) on the scan input (SI) of a scan
+# flop whose net the repair had not touched, and in round 2 on a net that round
+# 1 had routed from the start. The router takes a pin into a routing window
+# where an existing wire of the net ends on the pin's shape, and stops when none
+# of the access points that this session's pin access gave the pin lies in that
+# window. SI is a short M2 shape, so a wire from an earlier session can end on it
+# in a window that holds none of this session's access points. Every net to a
+# scan flop's SI therefore loses its wires here and is routed again from this
+# session's access points; these nets are short and only mode shift times them.
+set scan_input_nets 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SI]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr scan_input_nets
+  }
+}
+puts "eco: $scan_input_nets nets to scan inputs lose their wires and are routed again"
