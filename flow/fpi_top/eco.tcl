@@ -330,6 +330,104 @@ dict for {name slack} $shift_misses {
   puts [format "shift hold: %-48s %6.1f ps in shift, setup %6.1f ps in func, %d of %d delay buffers added" $name $slack $setup_slack $count $wanted]
 }
 
+# register clock pins far from their clock net's driver
+# On the top of commit 107e435, the clock pin of u_load.pending_xyz[8] hung on a
+# branch net of the register group's tree (clknet_3_6__leaf_...), 118 um from
+# that net's buffer, and sign-off read 111.4 ps of clock slew there at TT (at
+# most 60 ps). A register clock pin more than clock_leaf_reach from its net's
+# driver moves to the nearest leaf net of the same clock: a net driven by a
+# buffer within half that reach of the register, that already clocks registers
+# and whose chain of buffers starts at the same clock gate or port as the pin's
+# own. Its arrival changes by the leaf's delay, which the repair below and the
+# next round see; both nets are routed again, since their pins change.
+proc rehang_is_register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]}]
+}
+proc rehang_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# the first cell up the chain of buffers that is not a buffer (a clock gate or
+# the port's net)
+proc rehang_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [rehang_driver $net]
+    if {$driver eq "NULL"} {
+      return "net:[$net getName]"
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return "inst:[$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc rehang_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set rehang_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [rehang_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[rehang_is_register_clock $iterm]} {
+      lappend rehang_leaves [list $net $driver]
+      break
+    }
+  }
+}
+set rehang_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [rehang_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![rehang_is_register_clock $iterm] || [rehang_distance $driver [$iterm getInst]] <= $clock_leaf_reach} {
+      continue
+    }
+    set register [$iterm getInst]
+    set source [rehang_source $net]
+    set best ""
+    foreach leaf $rehang_leaves {
+      lassign $leaf leaf_net leaf_driver
+      set distance [rehang_distance $leaf_driver $register]
+      if {$leaf_net eq $net || $distance > $clock_leaf_reach / 2.0 || ($best ne "" && $distance >= [lindex $best 2])} {
+        continue
+      }
+      if {[rehang_source $leaf_net] eq $source} {
+        set best [list $leaf_net $leaf_driver $distance]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock pin of %s: %.1f um from %s, no leaf of the same clock within %.1f um" \
+        [$register getName] [rehang_distance $driver $register] [$driver getName] [expr {$clock_leaf_reach / 2.0}]]
+      continue
+    }
+    lassign $best leaf_net leaf_driver distance
+    puts [format "clock pin of %s: %.1f um from %s on %s, moved to %s, %.1f um from its driver" \
+      [$register getName] [rehang_distance $driver $register] [$driver getName] [$net getName] [$leaf_net getName] $distance]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr rehang_count
+  }
+}
+puts "eco: $rehang_count register clock pins moved to a leaf near them"
+
 # scan inputs routed again
 # On the tops of commits dd1d412 and 343bea0, the route after the repair stopped
 # with DRT-1231 (a pin without an access point) on the scan input (SI) of a scan
