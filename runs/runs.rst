@@ -66,6 +66,9 @@ top, trial 12c, + region   fpi_top     eco, round 1   -269.6    n/a       -87.4 
 top, trial 13, spread      fpi_top     eco, round 1   -19.1     n/a       -63.8    0         0        n/a         top_closure.rst
 top, trial 14, wire leaf   fpi_top     eco, round 1   -38.9     n/a       -61.8    0         0        n/a         top_closure.rst
 top, trial 15, late leaf   fpi_top     global route   -160.8    -20,310   n/a      0         n/a      n/a         top_closure.rst
+top, flow of 107e435       fpi_top     sign-off       -5.6      -16.0     +0.0     0         0        6,448.6     top_closure.rst
+top, trial 16, round 3     fpi_top     eco, round 3   -8.7      n/a       -54.4    0         0        n/a         top_closure.rst
+top, trial 17, clock pin   fpi_top     sign-off       -9.4      -38.8     -8.9     0         not run  n/a         top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.

@@ -42,32 +42,32 @@ fpi_slice_eco,timed_endpoints,8830
 fpi_slice_eco,wire_length_um,127805
 fpi_top,bench_dense_cycles,4529
 fpi_top,bench_load_gather_cycles,8568
-fpi_top,cell_area_um2,6440.18
+fpi_top,cell_area_um2,6448.63
 fpi_top,core_area_um2,73393.4
 fpi_top,die_area_um2,74954.2
 fpi_top,excepted_endpoints,20
 fpi_top,exceptions,6
-fpi_top,hold_slack_ns,-0.005905
+fpi_top,hold_slack_ns,1.9e-05
 fpi_top,max_delays_ns,0.937
 fpi_top,period_ns,0.937
-fpi_top,power_mw,188.304
-fpi_top,setup_slack_ns,-0.008812
+fpi_top,power_mw,188.309
+fpi_top,setup_slack_ns,-0.005623
 fpi_top,synth_cells,29404
 fpi_top,timed_endpoints,33462
-fpi_top,wire_length_um,487455
+fpi_top,wire_length_um,488070
 fpi_top_eco,bench_dense_cycles,4529
 fpi_top_eco,bench_load_gather_cycles,8552
-fpi_top_eco,cell_area_um2,6440.18
+fpi_top_eco,cell_area_um2,6448.63
 fpi_top_eco,core_area_um2,73393.4
 fpi_top_eco,die_area_um2,74954.2
 fpi_top_eco,eco_cells,0
 fpi_top_eco,excepted_endpoints,20
 fpi_top_eco,exceptions,6
-fpi_top_eco,hold_slack_ns,-0.005905
+fpi_top_eco,hold_slack_ns,1.9e-05
 fpi_top_eco,max_delays_ns,0.937
 fpi_top_eco,period_ns,0.937
-fpi_top_eco,power_mw,188.035
-fpi_top_eco,setup_slack_ns,-0.020213
+fpi_top_eco,power_mw,188.041
+fpi_top_eco,setup_slack_ns,-0.021022
 fpi_top_eco,synth_cells,29404
 fpi_top_eco,timed_endpoints,33462
-fpi_top_eco,wire_length_um,487455
+fpi_top_eco,wire_length_um,488070
