@@ -8,7 +8,13 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_cell BUFx16f_ASAP7_75t_L
+# The trunk's and its taps' buffers are SLVT. On the build of commit af5322f the
+# post-route repair changed the first six of them from LVT to SLVT, because the
+# stream inputs' paths start at a reference pin's clock latency, which runs
+# through the trunk; the build of commit 107e435, whose repair left them in LVT,
+# reached the divider's root 22.9 ps later, and its flat insertion rose from
+# 620.6 to 671.3 ps at SS (at most 595). The tree stage now sets the flavour.
+set trunk_cell BUFx16f_ASAP7_75t_SL
 
 # The stream port region's cells, held in place since global placement, are
 # free again from here on.
