@@ -69,6 +69,7 @@ top, trial 15, late leaf   fpi_top     global route   -160.8    -20,310   n/a   
 top, flow of 107e435       fpi_top     sign-off       -5.6      -16.0     +0.0     0         0        6,448.6     top_closure.rst
 top, trial 16, round 3     fpi_top     eco, round 3   -8.7      n/a       -54.4    0         0        n/a         top_closure.rst
 top, trial 17, clock pin   fpi_top     sign-off       -9.4      -38.8     -8.9     0         not run  n/a         top_closure.rst
+top, trial 18, SLVT trunk  fpi_top     global route   -112.3    -12,634   n/a      0         n/a      n/a         top_closure.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.
