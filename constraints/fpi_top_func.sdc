@@ -44,6 +44,16 @@ set_input_delay {*}$axil_outside -min 0 $axil_inputs
 set_output_delay {*}$axil_outside -max 750 $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
+set read_data [get_cells u_registers.s_axil_rdata*]
+# The read data registers run on clk but load only in a core cycle that ends on
+# an axil_clk edge, so their paths from axil_clk and to the read data outputs
+# span an axil_clk period. The testbench asserts that s_axil_rdata changes only
+# after such an edge.
+set_multicycle_path 2 -setup -end -from [get_clocks axil_clk] -to $read_data
+set_multicycle_path 1 -hold -end -from [get_clocks axil_clk] -to $read_data
+set_multicycle_path 2 -setup -start -from $read_data -to [get_ports s_axil_rdata*]
+set_multicycle_path 1 -hold -start -from $read_data -to [get_ports s_axil_rdata*]
+
 # scan ports, idle in function
 set half_period [expr {ceil([get_property [get_clocks clk] period] / 2.0)}]
 set_input_delay {*}$core_outside -max $half_period [get_ports scan_in*]

@@ -237,7 +237,7 @@ Clock           Source                                                 Period   
 ``clk``         port ``clk``                                           10 ns     ``shift``
 ==============  =====================================================  ========  ========
 
-``axil_clk`` clocks only the AXI4-Lite interface and registers in the hub. It is synchronous to ``clk``, so paths between the two clocks are ordinary single-cycle paths. In ``shift`` a clock multiplexer under ``test_mode`` replaces ``axil_clk`` by ``clk``, and all flops shift from ``clk`` at 10 ns. The divider, the multiplexer and the clock gates are behind their wrappers.
+``axil_clk`` clocks only the AXI4-Lite interface and registers in the hub. It is synchronous to ``clk``, so paths between the two clocks are ordinary single-cycle paths. The read data register is the exception: it runs on ``clk`` and loads only in the core cycle that ends on an ``axil_clk`` edge, so that it takes the core state from before that edge in a simulation of the RTL as in the layout. A register on ``axil_clk``, whose edge comes from the divider's register, takes the state after that edge in an RTL simulation. The register's paths from ``axil_clk`` and to ``s_axil_rdata`` are multicycle paths of two core cycles. In ``shift`` a clock multiplexer under ``test_mode`` replaces ``axil_clk`` by ``clk``, and all flops shift from ``clk`` at 10 ns. The divider, the multiplexer and the clock gates are behind their wrappers.
 
 Clock tree
 ^^^^^^^^^^

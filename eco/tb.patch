@@ -1,17 +1,17 @@
 --- a/tb/fpi_tb.sv
 +++ b/tb/fpi_tb.sv
-@@ -22,7 +22,9 @@
+@@ -21,7 +21,9 @@
+   localparam int STATUS_TILE_FULL = 12;
  
-   // settling margins in core cycles
-   localparam int STICKY_LATENCY = 64;
--  localparam int TILE_END_LATENCY = 64;
+   // edges counted from an event
+-  localparam int WRITE_END_EDGES = 7;
 +  // a slice may perform a write up to 160 cycles later than in the base
 +  // revision, and the tile ends only after its last write
-+  localparam int TILE_END_LATENCY = 224;
++  localparam int WRITE_END_EDGES = 167;
    localparam int RESET_CLEAR_CYCLES = 6;
+   localparam int RESET_HOLD_EDGES = 4;
    localparam int RESET_RELEASE_CYCLES = 10;
- 
-@@ -1937,10 +1939,11 @@
+@@ -2121,10 +2123,11 @@
    endtask
  
    // Dense points whose neighbours all sit in slice 0, while the writes of far
@@ -27,7 +27,7 @@
    task automatic check_slice_contention();
      logic [23:0] early [$];
      logic [32:0] probe_points [$];
-@@ -1972,8 +1975,8 @@
+@@ -2156,8 +2159,8 @@
          quiet_phases++;
      end
      $display("slice 0 contention: %0d of 4 load phases leave the results as without writes", quiet_phases);
@@ -38,7 +38,7 @@
  
      expect_sticky(4'b0001);
      axil_write(ADDRESS_STATUS, 32'h0000_0100);
-@@ -1984,10 +1987,8 @@
+@@ -2168,10 +2171,8 @@
    // points reach it on cycles 0, 1, 3 and 5 of a point, with one idle cycle
    // after groups 1 and 2. Every round of 16 feature beats takes one cycle more
    // than the one before, so the writes meet the group rotation at each phase in

@@ -111,8 +111,15 @@ module fpi_top_registers #(
     end
   end
 
-  always_ff @(posedge axil_clk) begin
-    if (read_fire)
+  // The read data register runs on clk and loads only in the core cycle that
+  // ends on an axil_clk edge, so it takes the core state from before that edge
+  // in any simulator, as the balanced tree does in the layout. A register on
+  // axil_clk, whose edge comes from the divider's register, would take the
+  // state after the edge in an RTL simulation. The register changes only on
+  // axil_clk edges, so its paths from axil_clk and to the AXI4-Lite outputs
+  // keep two core cycles (the multicycle paths of the function mode's SDC).
+  always_ff @(posedge clk) begin
+    if (axil_phase && read_fire)
       s_axil_rdata <= read_value;
   end
 

@@ -20,11 +20,12 @@ module fpi_tb;
   localparam int STATUS_LOAD_USER = 11;
   localparam int STATUS_TILE_FULL = 12;
 
-  // settling margins in core cycles
-  localparam int STICKY_LATENCY = 64;
-  localparam int TILE_END_LATENCY = 64;
+  // edges counted from an event
+  localparam int WRITE_END_EDGES = 7;
   localparam int RESET_CLEAR_CYCLES = 6;
+  localparam int RESET_HOLD_EDGES = 4;
   localparam int RESET_RELEASE_CYCLES = 10;
+  localparam int NEVER = 32'h7FFF_FFFF;
 
   localparam int VECTOR_LOAD_DEPTH = 32768;
   localparam int VECTOR_DENSE_DEPTH = 8192;
@@ -166,6 +167,13 @@ module fpi_tb;
   int result_stall_left;
   int axil_gap;
 
+  // drivers hold back a transfer until these edges, the result sink only
+  // for the last beat of a point
+  int load_hold_until;
+  int dense_hold_until;
+  int result_hold_until;
+  int read_hold_until;
+
   // tile under construction
   logic [23:0] tile_points [$];
   logic [127:0] tile_features [$];
@@ -191,13 +199,15 @@ module fpi_tb;
   int previous_last_result_edge;
   int previous_features_edge;
 
-  // history since the last core reset, one entry per tile
+  // history, one entry per tile: the edge of its first beat, the edges
+  // within which it ends (-1 until known), and the core reset that cut it
   int history_start [$];
   int history_coordinates [$];
   int history_dense_ready [$];
   int history_last_dense [$];
-  int history_end [$];
-  bit history_killed [$];
+  int history_end_low [$];
+  int history_end_high [$];
+  int history_cut [$];
 
   // counter and sticky events
   int counter_clear_edges [$];
@@ -206,12 +216,16 @@ module fpi_tb;
   int result_beat_edges [$];
   int sticky_event_edges [$];
   int sticky_event_bits [$];
+  int sticky_event_tiles [$];
+  bit sticky_event_features [$];
   int sticky_clear_edges [$];
   int sticky_clear_bits [$];
   int sticky_doubt_edges [$];
   int sticky_doubt_bits [$];
   int counter_doubt_edge;
   int core_reset_edges [$];
+  int core_release_edges [$];
+  int core_ready_edges [$];
   int dense_phase_count [0:1];
   int result_phase_count [0:1];
 
@@ -230,6 +244,8 @@ module fpi_tb;
   logic previous_phase;
   bit registers_checked;
   int last_progress_edge;
+  realtime clk_edge_time;
+  bit clk_edge_axil;
 
   // axi4-lite master
   typedef struct packed {
@@ -285,6 +301,14 @@ module fpi_tb;
       $display("BENCH FAIL too many errors");
       $finish;
     end
+  endfunction
+
+  function automatic int max_edge(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic int min_edge(input int a, input int b);
+    return a < b ? a : b;
   endfunction
 
   function automatic int unsigned random_word();
@@ -351,11 +375,14 @@ module fpi_tb;
   always @(posedge clk) begin
     cycle++;
     axil_edge = axil_phase === 1'b1;
+    clk_edge_time = $realtime;
+    clk_edge_axil = axil_edge;
     check_phase();
     check_reset_gating();
 
     // outputs mean nothing before the first reset
     if (monitoring) begin
+      watch_core_release();
       watch_load();
       watch_dense();
       watch_result();
@@ -368,6 +395,16 @@ module fpi_tb;
     end
     check_watchdog();
     -> sampled;
+  end
+
+  // The read data register is clocked by clk for a value from before the
+  // axil_clk edge, and its paths to the AXI4-Lite side are timed over two core
+  // cycles. It must therefore change only on a clk edge that ends a cycle with
+  // axil_phase at 1, in the time step of that edge.
+  always @(s_axil_rdata) begin
+    if (monitoring && !($realtime == clk_edge_time && clk_edge_axil))
+      fail($sformatf("s_axil_rdata changed to %08h %s", s_axil_rdata,
+                     $realtime == clk_edge_time ? "on a clk edge that is not an axil_clk edge" : "between clk edges"));
   end
 
   task automatic wait_cycles(input int count);
@@ -429,9 +466,24 @@ module fpi_tb;
     end
   endfunction
 
+  // first edge with the load ready up after a core reset release
+  function automatic void watch_core_release();
+    int last;
+    last = core_ready_edges.size() - 1;
+    if (last < 0 || core_release_edges[last] < 0 || core_ready_edges[last] >= 0)
+      return;
+    if (s_load_tready === 1'b1) begin
+      core_ready_edges[last] = cycle;
+    end else if (cycle > core_release_edges[last] + RESET_RELEASE_CYCLES + 1) begin
+      fail("s_load_tready did not rise within 10 cycles of the core reset release");
+      core_ready_edges[last] = NEVER;
+    end
+  endfunction
+
   // load stream
   function automatic void watch_load();
     int events;
+    bit feature_beat;
     if (!(s_load_tvalid === 1'b1 && s_load_tready === 1'b1))
       return;
     last_progress_edge = cycle;
@@ -448,19 +500,20 @@ module fpi_tb;
       fail("load beat accepted before the current tile ended");
       return;
     end
+    feature_beat = model.section == SECTION_FEATURES;
     events = model.load_beat(s_load_tlast, s_load_tuser, s_load_tdata);
     if ((events & EVENT_TILE_START) != 0)
       start_tile();
     if ((events & EVENT_TOO_MANY_POINTS) != 0)
-      sticky_event(STATUS_TILE_FULL);
+      sticky_event(STATUS_TILE_FULL, feature_beat);
     if ((events & EVENT_CELL_ORDER) != 0)
-      sticky_event(STATUS_CELL_ORDER);
+      sticky_event(STATUS_CELL_ORDER, feature_beat);
     if ((events & EVENT_PARITY_FULL) != 0)
-      sticky_event(STATUS_PARITY_FULL);
+      sticky_event(STATUS_PARITY_FULL, feature_beat);
     if ((events & EVENT_FEATURE_LENGTH) != 0)
-      sticky_event(STATUS_FEATURE_LENGTH);
+      sticky_event(STATUS_FEATURE_LENGTH, feature_beat);
     if ((events & EVENT_LOAD_USER) != 0)
-      sticky_event(STATUS_LOAD_USER);
+      sticky_event(STATUS_LOAD_USER, feature_beat);
     if ((events & EVENT_COORDINATES_DONE) != 0) begin
       tile_coordinates_edge = cycle;
       history_coordinates[history_coordinates.size() - 1] = cycle;
@@ -469,7 +522,17 @@ module fpi_tb;
       tile_features_edge = cycle;
   endfunction
 
+  // the previous tile ended before this beat was accepted
   function automatic void start_tile();
+    int previous;
+    previous = history_start.size() - 1;
+    if (previous >= 0 && history_cut[previous] == NEVER && history_end_low[previous] >= 0) begin
+      if (cycle <= history_end_low[previous])
+        fail($sformatf("first beat of a tile accepted on cycle %0d, before the previous tile could end on cycle %0d",
+                       cycle, history_end_low[previous]));
+      else if (history_end_high[previous] >= cycle)
+        history_end_high[previous] = cycle - 1;
+    end
     tile_number++;
     tile_dense_closed = 0;
     tile_coordinates_edge = -1;
@@ -481,13 +544,16 @@ module fpi_tb;
     history_coordinates.push_back(-1);
     history_dense_ready.push_back(-1);
     history_last_dense.push_back(-1);
-    history_end.push_back(-1);
-    history_killed.push_back(0);
+    history_end_low.push_back(-1);
+    history_end_high.push_back(-1);
+    history_cut.push_back(NEVER);
   endfunction
 
-  function automatic void sticky_event(input int status_bit);
+  function automatic void sticky_event(input int status_bit, input bit feature_beat);
     sticky_event_edges.push_back(cycle);
     sticky_event_bits.push_back(status_bit);
+    sticky_event_tiles.push_back(history_start.size() - 1);
+    sticky_event_features.push_back(feature_beat);
   endfunction
 
   // dense stream
@@ -596,13 +662,16 @@ module fpi_tb;
     vector_result_index++;
   endfunction
 
-  // a tile ends once its load sections are in and its last result is sent
+  // A tile ends on the second edge after its last result beat, unless its
+  // feature writes are still going on then. They end at most WRITE_END_EDGES
+  // edges after the last feature beat, and only that case leaves a range.
   function automatic void watch_tile_end();
-    int end_edge;
+    int last;
     if (model.section != SECTION_LOADED || !tile_dense_closed || expected_points.size() != 0)
       return;
-    end_edge = tile_last_result_edge > tile_features_edge ? tile_last_result_edge : tile_features_edge;
-    history_end[history_end.size() - 1] = end_edge;
+    last = history_start.size() - 1;
+    history_end_low[last] = max_edge(tile_last_result_edge + 2, tile_features_edge + 1);
+    history_end_high[last] = max_edge(tile_last_result_edge + 2, tile_features_edge + WRITE_END_EDGES);
     previous_last_result_edge = tile_last_result_edge;
     previous_features_edge = tile_features_edge;
     model.end_tile();
@@ -622,7 +691,8 @@ module fpi_tb;
     end else if (load_idle_left > 0) begin
       load_idle_left--;
     end
-    if (!load_valid && !core_in_reset && load_queue.size() > 0 && load_idle_left == 0 && !random_percent(load_gap)) begin
+    if (!load_valid && !core_in_reset && load_queue.size() > 0 && load_idle_left == 0 && cycle >= load_hold_until
+        && !random_percent(load_gap)) begin
       load_valid = 1;
       load_beat = load_queue[0];
     end
@@ -634,7 +704,7 @@ module fpi_tb;
       if (dense_queue.size() > 0)
         void'(dense_queue.pop_front());
     end
-    if (!dense_valid && !core_in_reset && dense_queue.size() > 0 && !random_percent(dense_gap)) begin
+    if (!dense_valid && !core_in_reset && dense_queue.size() > 0 && cycle >= dense_hold_until && !random_percent(dense_gap)) begin
       dense_valid = 1;
       dense_beat = dense_queue[0];
     end
@@ -643,6 +713,10 @@ module fpi_tb;
   function automatic void step_result_sink();
     if (core_in_reset) begin
       result_ready = 1;
+      return;
+    end
+    if (cycle < result_hold_until && expected_group == 3) begin
+      result_ready = 0;
       return;
     end
     if (result_stall_left > 0) begin
@@ -764,9 +838,7 @@ module fpi_tb;
         read_data[read_finished] = s_axil_rdata;
         read_lost[read_finished] = 0;
         read_edge[read_finished] = read_address_edge;
-        // the value read is the state left by the acceptance edge, so it
-        // counts the events of the core cycle that ends with that edge
-        check_read(read_address, s_axil_rdata, read_address_edge + 1);
+        check_read(read_address, s_axil_rdata, read_address_edge);
         axil_rready = 0;
         read_phase = 0;
         read_finished++;
@@ -780,7 +852,7 @@ module fpi_tb;
     end
     if (read_phase == 0 && read_queue.size() == 0)
       axil_arvalid = 0;
-    if (read_phase == 0 && read_queue.size() > 0) begin
+    if (read_phase == 0 && read_queue.size() > 0 && cycle >= read_hold_until) begin
       read_address = read_queue.pop_front();
       read_phase = 1;
       axil_araddr = read_address;
@@ -925,20 +997,89 @@ module fpi_tb;
     return end_edge > begin_edge ? end_edge - begin_edge : 0;
   endfunction
 
-  function automatic void busy_bounds(input int base, input int edge_number, output int low, output int high);
+  // What one tile adds to a read on the edge given, counted from the clear at
+  // base, if the tile ends on end_edge (-1 while it has not ended): cycles of
+  // TILE_ACTIVE for BUSY_CYCLES, and its end for TILE_COUNT. A core reset ends
+  // the count of every tile that it cuts.
+  function automatic int busy_of_tile(input int k, input int end_edge, input int base, input int edge_number);
+    int finish;
+    finish = end_edge < 0 ? edge_number : end_edge + 1;
+    return overlap(history_start[k] + 1, min_edge(finish, history_cut[k]), base, edge_number);
+  endfunction
+
+  function automatic int end_of_tile(input int k, input int end_edge, input int base, input int edge_number);
+    return end_edge >= 0 && end_edge >= base && end_edge < edge_number && end_edge < history_cut[k];
+  endfunction
+
+  function automatic int tile_share(input bit busy, input int k, input int end_edge, input int base, input int edge_number);
+    return busy ? busy_of_tile(k, end_edge, base, edge_number) : end_of_tile(k, end_edge, base, edge_number);
+  endfunction
+
+  // bounds of BUSY_CYCLES (busy) or TILE_COUNT over the ends still open
+  function automatic void count_bounds(input bit busy, input int base, input int edge_number, output int low, output int high);
     low = 0;
     high = 0;
     foreach (history_start[k]) begin
-      int finish_low;
-      int finish_high;
-      finish_low = history_end[k] < 0 ? edge_number : history_end[k];
-      finish_high = history_end[k] < 0 ? edge_number : history_end[k] + TILE_END_LATENCY;
-      if (history_killed[k]) begin
-        finish_low = history_end[k];
-        finish_high = history_end[k];
+      int first;
+      int second;
+      first = tile_share(busy, k, history_end_low[k], base, edge_number);
+      second = tile_share(busy, k, history_end_high[k], base, edge_number);
+      low += first < second ? first : second;
+      high += first < second ? second : first;
+    end
+  endfunction
+
+  function automatic void busy_bounds(input int base, input int edge_number, output int low, output int high);
+    count_bounds(1, base, edge_number, low, high);
+  endfunction
+
+  // A value inside the bounds fixes the end of the one tile whose end it
+  // depends on, and later reads must agree with that end.
+  function automatic void narrow_end(input bit busy, input logic [31:0] value, input int base, input int edge_number);
+    int open_tile;
+    int others;
+    int first;
+    int last;
+    open_tile = -1;
+    others = 0;
+    foreach (history_start[k]) begin
+      int share;
+      share = tile_share(busy, k, history_end_low[k], base, edge_number);
+      if (share != tile_share(busy, k, history_end_high[k], base, edge_number)) begin
+        if (open_tile >= 0)
+          return;
+        open_tile = k;
+      end else begin
+        others += share;
       end
-      low += overlap(history_start[k] + 1, finish_low, base, edge_number);
-      high += overlap(history_start[k] - 1, finish_high, base, edge_number);
+    end
+    if (open_tile < 0)
+      return;
+    first = -1;
+    last = -1;
+    for (int end_edge = history_end_low[open_tile]; end_edge <= history_end_high[open_tile]; end_edge++) begin
+      if (others + tile_share(busy, open_tile, end_edge, base, edge_number) == int'(value)) begin
+        if (first < 0)
+          first = end_edge;
+        last = end_edge;
+      end
+    end
+    if (first >= 0) begin
+      history_end_low[open_tile] = first;
+      history_end_high[open_tile] = last;
+    end
+  endfunction
+
+  // the same for a TILE_ACTIVE bit read while one tile's end is open
+  function automatic void narrow_active(input logic active, input int edge_number);
+    foreach (history_start[k]) begin
+      if (edge_number > history_start[k] && edge_number <= history_cut[k] && history_end_low[k] >= 0
+          && edge_number > history_end_low[k] && edge_number <= history_end_high[k]) begin
+        if (active)
+          history_end_low[k] = edge_number;
+        else
+          history_end_high[k] = edge_number - 1;
+      end
     end
   endfunction
 
@@ -970,7 +1111,30 @@ module fpi_tb;
     counter_doubt_edge = -1;
   endfunction
 
-  // expected register values, with a mask of the bits known at that edge
+  function automatic void check_count(input string name, input logic [31:0] value, input int edge_number,
+                                     input int low, input int high);
+    if (int'(value) >= low && int'(value) <= high)
+      return;
+    if (low == high)
+      fail($sformatf("%s read %0d, address accepted at cycle %0d, expected %0d", name, value, edge_number, low));
+    else
+      fail($sformatf("%s read %0d, address accepted at cycle %0d, expected %0d to %0d", name, value, edge_number, low, high));
+  endfunction
+
+  // core registers are unknown while a core reset clears them
+  function automatic bit core_state_known(input int edge_number);
+    if (!registers_checked)
+      return 0;
+    foreach (core_reset_edges[r]) begin
+      if (edge_number > core_reset_edges[r] && edge_number < core_reset_edges[r] + RESET_CLEAR_CYCLES)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // A read returns the core state from before the edge on which its address is
+  // accepted, so it counts the events of earlier edges and not those of that
+  // edge. Bits left free at that edge are masked.
   function automatic void check_read(input logic [7:0] address, input logic [31:0] value, input int edge_number);
     logic [31:0] expected;
     logic [31:0] mask;
@@ -980,7 +1144,7 @@ module fpi_tb;
     bit core_known;
     expected = '0;
     mask = '1;
-    core_known = registers_checked && !(edge_number >= core_reset_edge && edge_number <= core_reset_edge + RESET_CLEAR_CYCLES);
+    core_known = core_state_known(edge_number);
     base = counter_base(edge_number);
 
     // counters in doubt
@@ -1006,20 +1170,15 @@ module fpi_tb;
           mask = '0;
         else
           expected_status(edge_number, expected, mask);
+        if (mask[STATUS_TILE_ACTIVE] == 1'b0 && core_known)
+          narrow_active(value[STATUS_TILE_ACTIVE], edge_number);
       end
       ADDRESS_TILE_COUNT: begin
-        low = 0;
-        high = 0;
-        foreach (history_end[k]) begin
-          if (history_killed[k] || history_end[k] < 0)
-            continue;
-          if (history_end[k] >= base && history_end[k] + TILE_END_LATENCY < edge_number)
-            low++;
-          if (history_end[k] + TILE_END_LATENCY >= base && history_end[k] < edge_number)
-            high++;
+        count_bounds(0, base, edge_number, low, high);
+        if (core_known) begin
+          check_count("TILE_COUNT", value, edge_number, low, high);
+          narrow_end(0, value, base, edge_number);
         end
-        if (core_known && (int'(value) < low || int'(value) > high))
-          fail($sformatf("TILE_COUNT read %0d, address accepted at cycle %0d, expected %0d to %0d", value, edge_number - 1, low, high));
         mask = '0;
       end
       ADDRESS_DENSE_COUNT: begin
@@ -1034,8 +1193,10 @@ module fpi_tb;
       end
       ADDRESS_BUSY_CYCLES: begin
         busy_bounds(base, edge_number, low, high);
-        if (core_known && (int'(value) < low || int'(value) > high))
-          fail($sformatf("BUSY_CYCLES read %0d, address accepted at cycle %0d, expected %0d to %0d", value, edge_number - 1, low, high));
+        if (core_known) begin
+          check_count("BUSY_CYCLES", value, edge_number, low, high);
+          narrow_end(1, value, base, edge_number);
+        end
         mask = '0;
       end
       default: begin
@@ -1044,44 +1205,46 @@ module fpi_tb;
     endcase
     if ((value & mask) !== (expected & mask))
       fail($sformatf("read of %02h accepted at cycle %0d: expected %08h under mask %08h, read %08h",
-                     address, edge_number - 1, expected, mask, value));
+                     address, edge_number, expected, mask, value));
   endfunction
 
   function automatic void expected_status(input int edge_number, output logic [31:0] expected, output logic [31:0] mask);
+    int last_reset;
     expected = '0;
     mask = '1;
 
-    // in reset
-    if (edge_number >= core_reset_edge + RESET_CLEAR_CYCLES && (core_in_reset || edge_number <= core_release_edge + 1)) begin
-      expected[STATUS_IN_RESET] = 1;
-      return;
+    // The synchronizer and the two registers behind it hold every core
+    // register in reset up to the fourth edge after rst_n is seen high. The
+    // partitions leave reset later, so IN_RESET is free until the readies rise.
+    last_reset = -1;
+    foreach (core_reset_edges[r]) begin
+      if (core_reset_edges[r] < edge_number)
+        last_reset = r;
     end
-    if (edge_number > core_release_edge + 1 && edge_number < core_release_edge + RESET_RELEASE_CYCLES + 4)
-      mask[STATUS_IN_RESET] = 0;
+    if (last_reset >= 0) begin
+      if (core_release_edges[last_reset] < 0 || edge_number <= core_release_edges[last_reset] + RESET_HOLD_EDGES) begin
+        expected[STATUS_IN_RESET] = 1;
+        return;
+      end
+      if (core_ready_edges[last_reset] < 0 || edge_number < core_ready_edges[last_reset])
+        mask[STATUS_IN_RESET] = 0;
+    end
 
     // tile state
     foreach (history_start[k]) begin
-      int active_end;
-      int ready;
       int last_dense;
-      active_end = history_end[k] < 0 ? edge_number : history_end[k];
-      if (history_coordinates[k] >= 0 && edge_number >= history_coordinates[k] + 3 && edge_number <= active_end)
-        expected[STATUS_TILE_ACTIVE] = 1;
-      else if (edge_number > history_start[k] && edge_number <= active_end + TILE_END_LATENCY)
-        mask[STATUS_TILE_ACTIVE] = 0;
-      ready = history_dense_ready[k];
-      last_dense = history_last_dense[k] < 0 ? edge_number : history_last_dense[k];
-      if (history_killed[k] && last_dense > history_end[k])
-        last_dense = history_end[k];
-      if (ready >= 0 && edge_number >= ready + 2 && edge_number <= last_dense)
+      if (edge_number > history_start[k] && edge_number <= history_cut[k]) begin
+        if (history_end_low[k] < 0 || edge_number <= history_end_low[k])
+          expected[STATUS_TILE_ACTIVE] = 1;
+        else if (edge_number <= history_end_high[k])
+          mask[STATUS_TILE_ACTIVE] = 0;
+      end
+      last_dense = history_last_dense[k] < 0 ? history_cut[k] : min_edge(history_last_dense[k], history_cut[k]);
+      if (history_dense_ready[k] >= 0 && edge_number >= history_dense_ready[k] && edge_number <= last_dense)
         expected[STATUS_DENSE_OPEN] = 1;
-      else if (history_coordinates[k] >= 0 && edge_number > history_coordinates[k] && edge_number <= last_dense + 2)
-        mask[STATUS_DENSE_OPEN] = 0;
     end
     if (expected[STATUS_TILE_ACTIVE])
       mask[STATUS_TILE_ACTIVE] = 1;
-    if (expected[STATUS_DENSE_OPEN])
-      mask[STATUS_DENSE_OPEN] = 1;
 
     // sticky bits
     for (int b = STATUS_CELL_ORDER; b <= STATUS_TILE_FULL; b++) begin
@@ -1091,31 +1254,9 @@ module fpi_tb;
       unknown = 0;
       foreach (sticky_event_edges[k]) begin
         int state;
-        if (sticky_event_bits[k] != b || sticky_event_edges[k] >= edge_number)
+        if (sticky_event_bits[k] != b)
           continue;
-        state = sticky_event_edges[k] + STICKY_LATENCY < edge_number ? 1 : 2;
-        foreach (core_reset_edges[r]) begin
-          if (core_reset_edges[r] > sticky_event_edges[k] && core_reset_edges[r] + RESET_CLEAR_CYCLES < edge_number)
-            state = 0;
-        end
-        foreach (sticky_clear_edges[c]) begin
-          if (sticky_clear_bits[c][b - STATUS_CELL_ORDER] == 1'b0)
-            continue;
-          if (sticky_clear_edges[c] >= edge_number || sticky_clear_edges[c] < sticky_event_edges[k])
-            continue;
-          if (sticky_clear_edges[c] > sticky_event_edges[k] + STICKY_LATENCY)
-            state = 0;
-          else if (state != 0)
-            state = 2;
-        end
-        foreach (sticky_doubt_edges[c]) begin
-          if (sticky_doubt_bits[c][b - STATUS_CELL_ORDER] == 1'b0)
-            continue;
-          if (sticky_doubt_edges[c] >= edge_number || sticky_doubt_edges[c] < sticky_event_edges[k])
-            continue;
-          if (state != 0)
-            state = 2;
-        end
+        state = sticky_state(k, edge_number);
         if (state == 1)
           set = 1;
         if (state == 2)
@@ -1125,6 +1266,48 @@ module fpi_tb;
       if (!set && unknown)
         mask[b] = 0;
     end
+  endfunction
+
+  // A flag is set after the transfer of its beat, on a free edge up to its
+  // deadline: the rise of DENSE_OPEN for a coordinate beat, and the tile's end
+  // for a feature beat. Returns 0 when the event leaves the flag clear at the
+  // read, 1 when it leaves it set, and 2 when either is allowed.
+  function automatic int sticky_state(input int k, input int edge_number);
+    int event_edge;
+    int tile;
+    int flag;
+    int deadline;
+    int state;
+    event_edge = sticky_event_edges[k];
+    tile = sticky_event_tiles[k];
+    flag = sticky_event_bits[k] - STATUS_CELL_ORDER;
+    if (edge_number <= event_edge + 1)
+      return 0;
+    foreach (core_reset_edges[r]) begin
+      if (core_reset_edges[r] > event_edge && core_reset_edges[r] < edge_number)
+        return 0;
+    end
+    if (sticky_event_features[k])
+      deadline = history_end_low[tile] < 0 ? NEVER : history_end_high[tile];
+    else
+      deadline = history_dense_ready[tile] < 0 ? NEVER : history_dense_ready[tile] - 1;
+    deadline = max_edge(deadline, event_edge + 1);
+    state = edge_number > deadline ? 1 : 2;
+
+    // a clear after the deadline takes the flag, one before it may not
+    foreach (sticky_clear_edges[c]) begin
+      if (sticky_clear_bits[c][flag] == 1'b0 || sticky_clear_edges[c] >= edge_number || sticky_clear_edges[c] <= event_edge + 1)
+        continue;
+      if (sticky_clear_edges[c] > deadline)
+        return 0;
+      state = 2;
+    end
+    foreach (sticky_doubt_edges[c]) begin
+      if (sticky_doubt_bits[c][flag] == 1'b0 || sticky_doubt_edges[c] >= edge_number || sticky_doubt_edges[c] < event_edge)
+        continue;
+      state = 2;
+    end
+    return state;
   endfunction
 
   // resets, changed at the edge seen and driven at the next falling edge
@@ -1148,14 +1331,14 @@ module fpi_tb;
     dense_valid = 1;
     result_ready = 1;
     tile_dense_closed = 0;
-    foreach (history_end[k]) begin
-      if (history_end[k] < 0) begin
-        history_killed[k] = 1;
-        history_end[k] = core_reset_edge;
-      end
+    foreach (history_cut[k]) begin
+      if (history_cut[k] == NEVER)
+        history_cut[k] = core_reset_edge;
     end
     counter_clear_edges.push_back(core_reset_edge);
     core_reset_edges.push_back(core_reset_edge);
+    core_release_edges.push_back(-1);
+    core_ready_edges.push_back(-1);
     if (!rst_n_drive && !axil_rst_n_drive) begin
       joint_reset_edge = core_reset_edge;
       joint_active = 1;
@@ -1167,6 +1350,7 @@ module fpi_tb;
     rst_n_drive = 1;
     core_in_reset = 0;
     core_release_edge = cycle;
+    core_release_edges[core_release_edges.size() - 1] = cycle + 1;
     load_valid = load_queue.size() > 0;
     if (load_valid)
       load_beat = load_queue[0];
@@ -1406,7 +1590,7 @@ module fpi_tb;
     while (load_queue.size() > 0 || load_valid || dense_queue.size() > 0 || dense_valid
            || expected_points.size() > 0 || model.section != SECTION_IDLE)
       @(sampled);
-    wait_cycles(TILE_END_LATENCY + 8);
+    wait_cycles(WRITE_END_EDGES + 8);
   endtask
 
   task automatic set_gaps(input int load, input int dense, input int result);
@@ -2171,6 +2355,138 @@ module fpi_tb;
       fail("bench: dense points were not accepted in both core phases");
     if (result_phase_count[0] == 0 || result_phase_count[1] == 0)
       fail("bench: results were not sent in both core phases");
+
+    check_read_edges();
+  endtask
+
+  // Queues a read held back so that its address is accepted on an axil_clk
+  // edge at least four cycles ahead, and returns that edge.
+  task automatic read_on_edge(input logic [7:0] address, output int target, output int ticket);
+    while (read_phase != 0 || read_queue.size() > 0)
+      @(sampled);
+    target = cycle + 4 + (axil_edge ? 0 : 1);
+    read_hold_until = target - 2;
+    ticket = read_requested;
+    queue_read(address);
+  endtask
+
+  task automatic expect_read_edge(input int ticket, input int target, input string event_name);
+    while (read_finished <= ticket)
+      @(sampled);
+    if (read_lost[ticket] || read_edge[ticket] != target)
+      fail($sformatf("bench: the read %s was not accepted on cycle %0d", event_name, target));
+  endtask
+
+  // a dense point accepted on the edge given, or as soon as possible for -1
+  task automatic send_dense_point(input int target);
+    int count;
+    count = dense_edges.size();
+    dense_hold_until = target < 0 ? cycle + 1 : target - 1;
+    while (cycle < dense_hold_until)
+      @(sampled);
+    dense_hold_until = NEVER;
+    while (dense_edges.size() == count)
+      @(sampled);
+    if (target >= 0 && dense_edges[count] != target)
+      fail($sformatf("bench: dense point accepted on cycle %0d, not on cycle %0d", dense_edges[count], target));
+  endtask
+
+  task automatic wait_point_end();
+    while (!(m_result_tvalid === 1'b1 && expected_group == 3))
+      @(sampled);
+  endtask
+
+  // the last beat of the next point taken on the edge given, or as soon as possible for -1
+  task automatic send_point_end(input int target);
+    int count;
+    count = result_edges.size();
+    wait_point_end();
+    result_hold_until = target < 0 ? cycle + 1 : target - 1;
+    while (cycle < result_hold_until)
+      @(sampled);
+    result_hold_until = NEVER;
+    while (result_edges.size() == count)
+      @(sampled);
+    if (target >= 0 && result_edges[count] != target)
+      fail($sformatf("bench: last result beat of a point taken on cycle %0d, not on cycle %0d", result_edges[count], target));
+  endtask
+
+  // Reads whose addresses are accepted on the edge of an event that they must
+  // leave out (a tile's first beat, a dense point, the tile's last dense point,
+  // the last beat of a point and the end of the tile), and on the edge after a
+  // dense point and a point's last beat, which they must count.
+  task automatic check_read_edges();
+    logic [7:0] end_reads [0:2];
+    int target;
+    int ticket;
+    int last;
+    end_reads = '{ADDRESS_TILE_COUNT, ADDRESS_STATUS, ADDRESS_BUSY_CYCLES};
+    set_gaps(0, 0, 0);
+    axil_gap = 0;
+    for (int tile = 0; tile < 3; tile++) begin
+      load_hold_until = NEVER;
+      dense_hold_until = NEVER;
+      result_hold_until = NEVER;
+      uniform_points(24);
+      random_features();
+      near_dense(4, 8);
+      queue_tile(0);
+
+      // first beat
+      while (s_load_tready !== 1'b1)
+        @(sampled);
+      read_on_edge(ADDRESS_STATUS, target, ticket);
+      load_hold_until = target - 1;
+      expect_read_edge(ticket, target, "on the edge of a tile's first beat");
+      last = history_start.size() - 1;
+      if (history_start[last] != target)
+        fail($sformatf("bench: first beat of the tile accepted on cycle %0d, not on cycle %0d", history_start[last], target));
+
+      // dense points
+      wait_load_sent();
+      while (s_dense_tready !== 1'b1)
+        @(sampled);
+      read_on_edge(ADDRESS_DENSE_COUNT, target, ticket);
+      send_dense_point(target);
+      expect_read_edge(ticket, target, "on the edge of a dense point");
+      while (s_dense_tready !== 1'b1)
+        @(sampled);
+      read_on_edge(ADDRESS_DENSE_COUNT, target, ticket);
+      send_dense_point(target - 1);
+      expect_read_edge(ticket, target, "on the edge after a dense point");
+      send_dense_point(-1);
+      while (s_dense_tready !== 1'b1)
+        @(sampled);
+      read_on_edge(ADDRESS_STATUS, target, ticket);
+      send_dense_point(target);
+      expect_read_edge(ticket, target, "on the edge of the last dense point");
+
+      // results, and the end of the tile two edges after its last beat
+      wait_point_end();
+      read_on_edge(ADDRESS_RESULT_COUNT, target, ticket);
+      send_point_end(target);
+      expect_read_edge(ticket, target, "on the edge of the last beat of a point");
+      wait_point_end();
+      read_on_edge(ADDRESS_RESULT_COUNT, target, ticket);
+      send_point_end(target - 1);
+      expect_read_edge(ticket, target, "on the edge after the last beat of a point");
+      send_point_end(-1);
+      wait_point_end();
+      while (cycle < tile_features_edge + WRITE_END_EDGES)
+        @(sampled);
+      read_on_edge(end_reads[tile], target, ticket);
+      send_point_end(target - 2);
+      expect_read_edge(ticket, target, "on the edge of the tile's end");
+      if (history_end_low[last] != target || history_end_high[last] != target)
+        fail($sformatf("bench: tile end expected from cycle %0d to %0d, not on cycle %0d",
+                       history_end_low[last], history_end_high[last], target));
+
+      load_hold_until = -1;
+      dense_hold_until = -1;
+      result_hold_until = -1;
+      wait_idle();
+    end
+    expect_register(ADDRESS_STATUS, 32'h0);
   endtask
 
   // core reset alone in mid-traffic, register traffic going on
@@ -2348,9 +2664,11 @@ module fpi_tb;
                  kind, offset, lost ? "lost" : "completed", edge_number, reset_edge);
         if (kind == 0 && lost)
           fail("read lost in a core reset alone");
-        if (!lost && (kind == 1 || edge_number < reset_edge) && data != known)
+        if (!lost && (kind == 1 || edge_number <= reset_edge) && data != known)
           fail($sformatf("counter read %0d, expected %0d", data, known));
-        if (!lost && kind != 1 && edge_number >= reset_edge && data != known && data != 0)
+        if (!lost && kind != 1 && edge_number >= reset_edge + RESET_CLEAR_CYCLES && data != 0)
+          fail($sformatf("counter read %0d after the core reset cleared it", data));
+        if (!lost && kind != 1 && edge_number > reset_edge && data != known && data != 0)
           fail($sformatf("counter read %0d during the core reset, expected %0d or 0", data, known));
         if (kind == 1) begin
           expect_register(ADDRESS_DENSE_COUNT, known);
@@ -2628,6 +2946,7 @@ module fpi_tb;
       "backpressure": run_backpressure();
       "overlap": run_overlap();
       "registers": run_registers();
+      "read_edges": check_read_edges();
       "core_reset": run_core_reset();
       "axil_reset": run_axil_reset();
       "axil_write_reset": run_axil_write_reset();
@@ -2708,6 +3027,10 @@ module fpi_tb;
     result_stall_length = 1;
     result_stall_left = 0;
     axil_gap = 20;
+    load_hold_until = -1;
+    dense_hold_until = -1;
+    result_hold_until = -1;
+    read_hold_until = -1;
     expected_group = 0;
     result_waiting = 0;
     result_waiting_beat = '0;
@@ -2738,6 +3061,8 @@ module fpi_tb;
     previous_phase = 0;
     registers_checked = 0;
     last_progress_edge = 0;
+    clk_edge_time = 0;
+    clk_edge_axil = 0;
     write_requested = 0;
     write_finished = 0;
     write_phase = 0;
