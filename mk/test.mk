@@ -13,6 +13,8 @@ CI_STEPS += coverage-fpi_top bench-fpi_search bench-fpi_slice
 CI_STEPS += $(foreach level,$(LEVELS),synth-$(level))
 CI_STEPS += early-fpi_top early-fpi_search
 CI_STEPS += gplace-fpi_slice early-fpi_slice floorplan-fpi_slice
+CI_STEPS += eco-rtl eco-tb bench-fpi_top_eco bench-fpi_slice_eco
+CI_STEPS += eco-synth-fpi_slice early-fpi_slice_eco
 CI_STEPS += model
 
 # Each step keeps its outcome in a file and never stops make, so that every step
@@ -89,6 +91,25 @@ ci-early-fpi_slice: ci-gplace-fpi_slice
 
 ci-floorplan-fpi_slice: ci-gplace-fpi_slice
 	$(call ci_step,floorplan-fpi_slice,scripts/check_floorplan.sh fpi_slice $(BUILD)/fpi_slice/3_1_gplace.odb,gplace-fpi_slice)
+
+# ECO revision, on the patched copies of the sources and of the top's testbench
+ci-eco-rtl:
+	$(call ci_step,eco-rtl,$(MAKE) --no-print-directory eco-rtl)
+
+ci-eco-tb:
+	$(call ci_step,eco-tb,$(MAKE) --no-print-directory eco-tb)
+
+ci-bench-fpi_top_eco: ci-eco-rtl ci-eco-tb
+	$(call ci_step,bench-fpi_top_eco,signoff run signoff/fpi_top_eco.toml --only $(SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/fpi_top_eco,eco-rtl eco-tb)
+
+ci-bench-fpi_slice_eco: ci-eco-rtl
+	$(call ci_step,bench-fpi_slice_eco,signoff run signoff/fpi_slice_eco.toml --only $(SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/fpi_slice_eco,eco-rtl)
+
+ci-eco-synth-fpi_slice: ci-eco-rtl
+	$(call ci_step,eco-synth-fpi_slice,$(MAKE) --no-print-directory eco-synth-fpi_slice,eco-rtl)
+
+ci-early-fpi_slice_eco: ci-eco-synth-fpi_slice
+	$(call ci_step,early-fpi_slice_eco,signoff run signoff/fpi_slice_eco.toml --early $(ECO_BUILD)/fpi_slice/1_synth.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/fpi_slice_eco-early,eco-synth-fpi_slice)
 
 # reference model; a discovery that finds no test fails
 ci-model:
