@@ -102,11 +102,11 @@ A tile is a load section pair on the load stream followed by the tile's dense po
 
 The feature section follows when ``N`` is at least 1. Beat ``4i + g`` holds channels ``16g`` to ``16g + 15`` of point ``i``, channel ``16g + k`` in bits ``8k+7:8k`` as a signed INT8, with ``s_load_tuser`` at 1 and ``s_load_tlast`` on its last beat, which is beat ``4N - 1``. An empty tile has no feature section, and the next beat on the load stream belongs to the next tile.
 
-Points arrive grouped by cell of the 8x8x8 grid (cell coordinate ``coord[7:5]`` on each axis). The order of the cells is free. A point whose cell already appeared earlier in the section, with another cell in between, is dropped and sets ``CELL_ORDER``. The cell's parity is ``{cz[0], cy[0], cx[0]}``, and at most 256 points of one parity are stored. A point past that is dropped and sets ``PARITY_FULL``. The order rule is checked first, so a point sets at most one of the two flags. A point dropped for ``CELL_ORDER`` leaves the current cell unchanged, while a point in order opens its cell even when it is then dropped for ``PARITY_FULL``. A dropped point still takes its index, so its feature beats are expected and written, but it is never chosen as a neighbour. A section holds at most 1,024 valid words. Valid words past the 1,024th are dropped, take no index and set ``TILE_FULL``.
+Points arrive grouped by cell of the 8x8x8 grid (cell coordinate ``coord[7:5]`` on each axis). The order of the cells is free. A point whose cell already appeared earlier in the section, with another cell in between, is dropped and sets ``CELL_ORDER``. The cell's parity is ``{cz[0], cy[0], cx[0]}``, and at most 256 points of one parity are stored. A point past that is dropped and sets ``PARITY_FULL``. The order rule is checked first, so a point sets at most one of the two flags. A point dropped for ``CELL_ORDER`` leaves the current cell unchanged, while a point in order opens its cell even when it is then dropped for ``PARITY_FULL``. A dropped point still takes its index, so its feature beats are expected and written, but it is never chosen as a neighbour. A section holds at most 1,024 valid words. Valid words past the 1,024th are dropped, take no index and set ``TILE_FULL`` alone.
 
 Once the coordinate section has been written, the tile's dense points are accepted. A dense point may be accepted while the feature section is still loading. A gather of point ``i`` waits until all four feature beats of point ``i`` have been written to its slice, so a dense point whose neighbours are not yet written waits, and its result comes out in order when they are. The last dense point of the tile has ``s_dense_tlast`` at 1. Every tile has at least one dense point.
 
-The tile ends when all three of these hold: the last result beat of the tile has been sent, the feature section has ended (or the tile is empty), and every feature write of the tile has been performed in its slice. Only then is the written state cleared, and only then is the next tile's coordinate section accepted. When the last result beat is the last of the three to hold, the tile ends on the second edge after that beat is taken, and the first beat of the next tile can be accepted on the third. ``s_load_tready`` is 0 from the end of the feature section until the tile ends, and ``s_dense_tready`` is 0 from the last dense point until the next tile's coordinate section has been written.
+The tile ends when all three of these hold: the last result beat of the tile has been sent, the feature section has ended (or the tile is empty), and every feature write of the tile has been performed in its slice. Only then is the written state cleared, and only then is the next tile's coordinate section accepted. When the last result beat is the last of the three to hold, the tile ends on the second edge after that beat is taken, and the first beat of the next tile can be accepted on the third. When the feature writes are the last condition, the tile ends at most seven edges after the section's last beat is taken. ``s_load_tready`` is 0 from the end of the feature section until the tile ends, and ``s_dense_tready`` is 0 from the last dense point until the next tile's coordinate section has been written.
 
 Malformed load sections
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -141,7 +141,7 @@ Each dense point gives four result beats in the order of the dense points, beat 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. A read of an unmapped address returns 0, and a write to it is ignored. Every response is OKAY (``bresp`` and ``rresp`` 0). ``wstrb`` is ignored, so every write is a full word. Reads have no side effect. Counters count in the core domain, wrap at 2^32, and are cleared by a core reset or by ``CLEAR_COUNTERS``.
+Registers are 32 bits wide at word addresses. The two low address bits are ignored. A read of an unmapped address returns 0, and a write to it is ignored. Every response is OKAY (``bresp`` and ``rresp`` 0). ``wstrb`` is ignored, so every write is a full word. Reads have no side effect. Counters count in the core domain, wrap at 2^32, and are cleared by a core reset or by ``CLEAR_COUNTERS``.
 
 =======  ==================  ======  =========================================================
 Offset   Name                Access  Contents
@@ -160,8 +160,8 @@ Offset   Name                Access  Contents
 =====  ==================  ======  ==============================================================
 Bit    Name                Access  Meaning
 =====  ==================  ======  ==============================================================
-0      ``TILE_ACTIVE``     RO      a coordinate section has been accepted and its tile has not ended
-1      ``DENSE_OPEN``      RO      the coordinate section is written and dense points are accepted
+0      ``TILE_ACTIVE``     RO      the tile's first coordinate beat has been accepted and the tile has not ended
+1      ``DENSE_OPEN``      RO      rises with ``s_dense_tready`` once the coordinate section is written, and falls on the edge on which the tile's last dense point is accepted
 2      ``IN_RESET``        RO      the core is in reset (the core reset has not yet been released everywhere)
 8      ``CELL_ORDER``      W1C     a point was dropped because its cell appeared again
 9      ``PARITY_FULL``     W1C     a point was dropped because its parity already held 256 points
@@ -170,12 +170,12 @@ Bit    Name                Access  Meaning
 12     ``TILE_FULL``       W1C     a coordinate section held more than 1,024 valid words
 =====  ==================  ======  ==============================================================
 
-Sticky bits are set in the core domain and hold until a write of 1 to the bit or a core reset. An event and a clearing write in the same cycle leave the bit set.
+Sticky bits are set in the core domain and hold until a write of 1 to the bit or a core reset. A flag is set after the transfer of the beat that causes it, for a coordinate beat before ``DENSE_OPEN`` rises and for a feature beat before the tile ends. Its exact cycle is free. An event and a clearing write in the same cycle leave the bit set.
 
 AXI4-Lite against the core
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``axil_clk`` has half the rate of ``clk`` and rises at the end of every core cycle in which ``axil_phase`` is 1. Registers of the AXI4-Lite side sample core state on ``axil_clk`` edges over ordinary synchronous paths. The core acts on a write (``CLEAR_COUNTERS``, a W1C) exactly once, in the core cycle that ends with the ``axil_clk`` edge after the write's data phase is complete. A read returns the core state at the ``axil_clk`` edge on which the read address is accepted. An event in the same core cycle as a clearing action survives it (for a counter, the count after the clear is 1). Write and read channels are independent, and the order of a read and a write in flight together is free.
+``axil_clk`` has half the rate of ``clk`` and rises at the end of every core cycle in which ``axil_phase`` is 1. The AXI4-Lite side and the core exchange data over ordinary synchronous paths. The core acts on a write (``CLEAR_COUNTERS``, a W1C) exactly once, in the core cycle that ends with the ``axil_clk`` edge after the write's data phase is complete. A write whose data phase is complete acts once, on its own edge, even when ``axil_rst_n`` asserts before that edge. A read returns the core state as it stood before the ``axil_clk`` edge on which its address is accepted. A counter counts an event on the edge of its transfer, or of the tile's end, so a read includes the events of earlier edges and not those of that edge. An event in the same core cycle as a clearing action survives it (for a counter, the count after the clear is 1). Write and read channels are independent, and the order of a read and a write in flight together is free.
 
 The port accepts one write and one read at a time. ``awready`` and ``wready`` rise together once both address and data are valid, and ``bvalid`` follows in the next ``axil_clk`` cycle. ``arready`` accepts an address and ``rvalid`` follows in the next ``axil_clk`` cycle. A new address is accepted only after the previous response has been taken.
 
@@ -192,7 +192,7 @@ Event                       Behaviour
 ``rst_n`` asserted alone    ``s_dense_tready``, ``s_load_tready`` and ``m_result_tvalid`` fall at once. Every core register, both partitions' included, is cleared within 6 cycles: tiles in progress, results, counters and sticky bits are lost. The AXI4-Lite port, ``axil_clk`` and ``axil_phase`` keep running. Reads return the core registers' reset values (``STATUS`` reads ``IN_RESET``), and writes are completed with OKAY and have no effect on the core.
 ``rst_n`` released          The readies rise only when every level is out of reset, at most 10 cycles after the release. Returns from the slices are discarded while any level is in reset. The unit then waits for a coordinate section.
 ``axil_rst_n`` asserted     ``s_axil_awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall at once. Transactions in flight are lost. The core keeps running, and its counters and sticky bits keep their values.
-``axil_rst_n`` released     The AXI4-Lite port accepts transfers from the fourth ``axil_clk`` edge after the release.
+``axil_rst_n`` released     The AXI4-Lite port accepts transfers from the fifth ``axil_clk`` edge after the release.
 Both asserted together      Both of the above. In addition, the divider is held clear while both resets are asserted. From the fourth ``clk`` edge after the second assertion, ``axil_clk`` stays low and ``axil_phase`` is 0. When the first of the two is released, the divider restarts from phase 0 and ``axil_clk`` next rises on the fourth ``clk`` edge after the release. The AXI4-Lite registers are cleared on the edges that follow, before the port accepts a transfer.
 ==========================  ==========================================================================================
 
@@ -205,6 +205,8 @@ Reset                  Minimum length
 ``axil_rst_n`` alone   8 ``axil_clk`` cycles (16 ``clk`` cycles)
 Both together          20 ``clk`` cycles from the later assertion: 16 for the core, and 4 for the joint reset to reach the divider
 =====================  ====================================================================
+
+Resets that overlap for less than this are allowed. Each then needs its own minimum length, the divider may give one more ``axil_clk`` edge after the first release, and ``axil_phase`` marks every ``axil_clk`` edge throughout.
 
 In mode ``func`` ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1 and every register, the AXI4-Lite ones included, is clocked by ``clk`` at 10 ns. Clock gates pass the clock while ``scan_en`` is 1.
 
