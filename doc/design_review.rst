@@ -170,7 +170,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R32
      - medium
      - The plan leaves the load and dense stages to the placer at the hub's west edge. With the channel's mouth blocked and no rows in the channel, the top's global placement put 17 registers of the load stage's spare entry into the rows of the south and north margins under and over the west slices, with 26 stream input buffers and 74 other cells (read from the placement stage's databases of the build of commit af5322f): ``u_load_port.u_buffer.spare_data[15]`` at 6.5, 2.7 um in the south margin after legalization, others in the north margin, up to 90 um from the stage's pins at 92 to 103 um north. Their leaves gave 176.5 ps of clock slew at TT on 8 pins (60 at most) and 57.4 ps of port skew at SS on 11 port registers (46.85 at most).
-     - Open. Blocking those margins while the placement stage's global placement ran (commit 4a4eeeb, trial 9) sent the stream input buffers into the mouth's spill rows, and the global route took ``s_load_tvalid`` round the north margin. Moving the registers and clock gates that the global placement leaves west of the hub outside the channel to the west slices' east edge before legalization (branch ``trial/r32-hub-edge``, commit 9989819, trials 10 and 11) cleared the margins, but the post-route repair then rebuffered the stream input nets across the channel's mouth and their routes broke. Moving every cell that the placement leaves there (branches ``trial/r32-input-buffers``, ``trial/r32-all-cells-ready-in-region`` and ``trial/r32-margin-cells-spread``, trials 12 and 13) showed why: on the build those cells carried 40 of the 165 stream port nets out of the mouth on the vertical layers, and without them the port nets all cross the mouth beside the result stage's rows, where the global route detours them (their wire grew from 8,296 um to 12,471 to 19,864 um). The flow keeps the placement of commit af5322f. The clock misses came from the tree stage's clock-net repair, which cut three long leaf nets of the spare entry's gated tree with buffers that drove the margins' registers from the hub, 120 um away, and which the tree stage's leaf moves and splits skip by name. Since commit 7583bbd the top's tree stage parts those leaves, moves each part's buffer to its registers and feeds it from the level of the gate's tree that gives them the gate's mean arrival; on the tree stage of trial 14 this met setup on the estimate (+0.5 ps, against -55.4 ps) with 1,849 hold buffers (1,977). On the top of commit 107e435, built with that flow, the port skew passes at sign-off (25.3 ps at SS) and the clock slew misses at one pin only, ``u_load.pending_xyz[8]`` (111.4 ps at TT), whose clock pin hung on a branch net of the register group's tree 117.5 um from its buffer. Commit aa5fcff moves such pins to a leaf of the same clock near them in the post-route repair, and trial 17, that move run by hand on this build, passed every clock item; a top built by ``make`` with it has not been signed off (*Closure of the top*, trials 9 to 17).
+     - Open. Blocking those margins while the placement stage's global placement ran (commit 4a4eeeb, trial 9) sent the stream input buffers into the mouth's spill rows, and the global route took ``s_load_tvalid`` round the north margin. Moving the registers and clock gates that the global placement leaves west of the hub outside the channel to the west slices' east edge before legalization (branch ``trial/r32-hub-edge``, commit 9989819, trials 10 and 11) cleared the margins, but the post-route repair then rebuffered the stream input nets across the channel's mouth and their routes broke. Moving every cell that the placement leaves there (branches ``trial/r32-input-buffers``, ``trial/r32-all-cells-ready-in-region`` and ``trial/r32-margin-cells-spread``, trials 12 and 13) showed why: on the build those cells carried 40 of the 165 stream port nets out of the mouth on the vertical layers, and without them the port nets all cross the mouth beside the result stage's rows, where the global route detours them (their wire grew from 8,296 um to 12,471 to 19,864 um). The flow keeps the placement of commit af5322f. The clock misses came from the tree stage's clock-net repair, which cut three long leaf nets of the spare entry's gated tree with buffers that drove the margins' registers from the hub, 120 um away, and which the tree stage's leaf moves and splits skip by name. Since commit 7583bbd the top's tree stage parts those leaves, moves each part's buffer to its registers and feeds it from the level of the gate's tree that gives them the gate's mean arrival; on the tree stage of trial 14 this met setup on the estimate (+0.5 ps, against -55.4 ps) with 1,849 hold buffers (1,977). On the top of commit 107e435, built with that flow, the port skew passes at sign-off (25.3 ps at SS) and the clock slew misses at one pin only, ``u_load.pending_xyz[8]`` (111.4 ps at TT), whose clock pin hung on a branch net of the register group's tree 117.5 um from its buffer. Commit aa5fcff moves such pins to a leaf of the same clock near them in the post-route repair, and trial 17, that move run by hand on this build, passed every clock item (*Closure of the top*, trials 9 to 17). The top of commit 799f0e9, built by ``make`` from an empty ``build/`` with that move and the trunk in SLVT, misses the port skew again at SS, 93.7 ps on 7 registers of the load stage's spare entry, and the clock slew at 3 pins, the worst a lock-up latch, which the move does not take (*Read sample point of the registers*, section The build of commit 799f0e9).
      - Whole sign-off runs of the tops of commits af5322f and 107e435 (*Closure of the top*, sections Clock wire resistance in the top's tree stage, and Scan inputs routed again after the repair, and the sign-off of commit 107e435)
 
 The reviewers also recomputed these budgets and found them to close: the SRAM read path (about 308 ps of 937 with 10% derate, setup and uncertainty), the address path to the far macro (about 410 ps), insertion delay (about 450 to 480 ps of 595 for ``clk`` and about 600 of 714 for ``axil_clk``), the port budgets and the IR-drop split. The insertion delay did not hold once the top was built (R13). A second review, given only the requirements, the interface and the plan, read the port stages and the new clock tree and found R14 to R18.

@@ -70,6 +70,10 @@ top, flow of 107e435       fpi_top     sign-off       -5.6      -16.0     +0.0  
 top, trial 16, round 3     fpi_top     eco, round 3   -8.7      n/a       -54.4    0         0        n/a         top_closure.rst
 top, trial 17, clock pin   fpi_top     sign-off       -9.4      -38.8     -8.9     0         not run  n/a         top_closure.rst
 top, trial 18, SLVT trunk  fpi_top     global route   -112.3    -12,634   n/a      0         n/a      n/a         top_closure.rst
+slice, build of 799f0e9    fpi_slice   sign-off       +12.2     0         +9.9     0         0        1,806.7     register_reads.rst
+search, build of 799f0e9   fpi_search  sign-off       +29.3     0         +3.0     0         0        5,617.2     register_reads.rst
+slice ECO, 799f0e9         fpi_slice   sign-off       +32.5     0         +9.7     0         0        1,818.8     register_reads.rst
+top, build of 799f0e9      fpi_top     sign-off       -33.7     -1,051    -1.3     0         0        6,384.8     register_reads.rst
 =========================  ==========  =============  ========  ========  =======  ========  =======  ==========  =====================
 
 Area is the standard-cell area after placement, without macros, taps and end caps. "n/a" marks a figure that the stage does not give.
