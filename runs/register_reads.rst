@@ -74,4 +74,4 @@ The top's open items::
 
 The worst setup path starts from the input delay of 420 ps after a reference register whose clock arrives at 577.2 ps with the late derate, and ends at a head register clocked at 506.3 ps with the early one. Its data path takes 420.6 ps: the input buffer, an ``AND2x6`` (71.4 ps) and an ``AO21x2`` that form the head's load from the ready, two wire buffers, a ``BUFx12f`` driving 60 pins and the data select (``OA211x2`` at 102.7 ps and ``AOI21x1``). The lock-up latch ``scan_lockup_1`` is clocked from a split buffer about 120 um away (Manhattan), and the post-route repair's clock pin move takes only flops. The load stage's spare entry stands at 630.5 ps against a mean of 536.7 ps, the latest sink of the flat tree as well. IR drop read 1.448% at the top (2.125% summed under the search partition), the mutants check caught 28 of 30 (20 of 20 in control logic), and DRC ran on 156 of 780 windows with no marker judged. The ECO top reads the same slack and clock items, 25 of 30 mutants, and +63.9 ps on ``u_slice1/wr_ready`` into ``u_load.wr_valid[0]``.
 
-The project's own checks on this build: ``scan-shift`` and ``scan-shift-eco`` (24 chains of 446 to 1,966 flops), ``four-state``, ``four-state-netlist`` and ``four-state-eco``, and ``check-layout`` of each level passed. ``check-clock-tree`` failed (flat at SS, ``clk`` 521.7 to 676.3 ps, skew 154.5 ps, 212 sinks over 595 ps; ``axil_clk`` 583.3 ps) and so did ``check-flat-timing`` (setup -16.9 ps at SS, hold -4.7 ps at SS and -7.9 ps at FF in ``func``), with the ECO revision reading the same. ``make views`` and ``make views-eco`` were not run.
+The project's own checks on this build: ``scan-shift`` and ``scan-shift-eco`` (24 chains of 446 to 1,966 flops), ``four-state``, ``four-state-netlist`` and ``four-state-eco``, and ``check-layout`` of each level passed. ``check-clock-tree`` failed (flat at SS, ``clk`` 521.7 to 676.3 ps, skew 154.5 ps, 212 sinks over 595 ps; ``axil_clk`` 583.3 ps) and so did ``check-flat-timing`` (setup -16.9 ps at SS, hold -4.7 ps at SS and -7.9 ps at FF in ``func``), with the ECO revision reading the same. ``make views`` and ``make views-eco`` then wrote the views of both revisions.
